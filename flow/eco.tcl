@@ -24,6 +24,27 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+
+# LOCAL NETS
+# A net whose pins all lie in one global routing tile gets no route from its detailed wires, and repair
+# stops on it (RSZ-0074). Those wires are removed, every net is routed globally, and detailed routing
+# draws the local nets again with the round's own.
+set tile [lindex [[$block getGCellGrid] getGridX] 1]
+set local 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]] || [$net getWire] eq "NULL"} continue
+  set tiles {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend tiles [list [expr {$x / $tile}] [expr {$y / $tile}]]
+  }
+  if {[llength $tiles] > 1 && [llength [lsort -unique $tiles]] == 1} {
+    odb::dbWire_destroy [$net getWire]
+    incr local
+  }
+}
+puts "ECO: $local local nets to route again"
+global_route
 global_route -start_incremental
 
 # EDITS

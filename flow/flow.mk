@@ -118,4 +118,5 @@ eco: views
 	cd $(FLOW_PROJECT) && $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=eco \
 	    ECO_SOURCE=$(FLOW_RESULTS) ECO_SPEF=$(FLOW_VIEWS)/ouse_acq_%s.spef ECO_EDITS="$(ECO_EDITS)" \
 	  && test -s $(FLOW_ECO_RESULTS)/6_1_fill.odb \
-	  && $(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	  && $(ORFS) FLOW_VARIANT=eco do-6_report do-gds \
+	  && cp $(FLOW_ECO_RESULTS)/6_1_fill.sdc $(FLOW_ECO_RESULTS)/6_final.sdc

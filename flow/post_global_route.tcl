@@ -1,9 +1,14 @@
 # DRIVERS AND TIMING
 # Slew, load and wire length are repaired again with a margin for detailed routing, which lengthens some
-# nets, then setup and hold. Moved cells are routed again incrementally.
-global_route -start_incremental
+# nets, then setup and hold. Each repair is legalized and its nets routed again incrementally, as the
+# stock stage does: repair_timing inside an incremental routing session overflowed the router (GRT-0228).
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 400 -match_cell_footprint
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 repair_timing_helper
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_margins.rpt
 estimate_parasitics -global_routing

@@ -92,12 +92,15 @@ proc chains_of {entries count band} {
 set chains [concat [chains_of [dict get $flops clk_core] 8 $band] [chains_of [dict get $flops clk_fab] 1 $band]]
 set clock_of_chain [concat [lrepeat 8 clk_core] clk_fab]
 
-# A first stage at the end of a chain trades places with the flop before it.
+# A first stage at the end of a chain trades places with the nearest flop before it that is none.
 set chains [lmap chain $chains {
   set last [expr {[llength $chain] - 1}]
-  while {$last > 0 && [lindex $chain $last] in $first_stages} {
-    set chain [lreplace $chain [expr {$last - 1}] $last [lindex $chain $last] [lindex $chain [expr {$last - 1}]]]
-    incr last -1
+  set other $last
+  while {$other > 0 && [lindex $chain $other] in $first_stages} {
+    incr other -1
+  }
+  if {$other != $last} {
+    set chain [lreplace [lreplace $chain $other $other [lindex $chain $last]] $last $last [lindex $chain $other]]
   }
   set chain
 }]
