@@ -1034,8 +1034,8 @@ copies in the RTL do, so the following registers are replicated.
      - 18
    * - bank select
      - 64 (read mux) and the write side
-     - four
-     - about 17
+     - eight, one for each byte of the read mux
+     - about 16
    * - each transform switch control
      - 52
      - three
@@ -1052,10 +1052,29 @@ copies in the RTL do, so the following registers are replicated.
      - about 32 (two real products of 16 partial products)
      - one per real product
      - about 16
+   * - start pulse of a candidate
+     - about 140 (the search set's 76 load enables, the units' starts)
+     - twelve, one for each byte or so of the search set and one for
+       each start
+     - about 16
+   * - correlation sample select (one per SRAM)
+     - 24 (the read mux's AND gates)
+     - two, one for each half of the sample
+     - 12
+   * - correlation sample valid
+     - about 30 (the transform's input gate, tag and switch controls)
+     - two, one for the input gate
+     - about 24 and 8
+   * - header-state enable of the packet parser
+     - 20 header register enables on top of the state decode
+     - a copy of the HEADER state (``header_open_q``), checked equal to the
+       state by an assertion
+     - about 20
 
 The squarer operands (about 20 loads) and the list input (about 8) need no
 copy. Reset synchronizer outputs and ``scan_en`` are trees built by the flow
-and are not datapath registers. Our fanout script checks the placed design.
+and are not datapath registers. The project's fanout check
+(``make check-fanout``) counts every register of the placed design.
 
 Sizing
 ------

@@ -23,6 +23,7 @@ module seg_fft_tb;
     .clk(clk),
     .rst_n(rst_n),
     .in_valid(in_valid),
+    .in_valid_data({2{in_valid}}),
     .in_index(in_index),
     .in_re(in_re),
     .in_im(in_im),
