@@ -24,8 +24,8 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 # FUNCTION
-# The bench, with mutants, on the RTL. A separate output folder keeps it apart from the full run.
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# The bench, with coverage and mutants, on the RTL. A separate output folder keeps it apart from the full run.
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function
 
@@ -33,10 +33,10 @@ function:
 ci: model-test cases-check function flow-ci
 
 # SIGNOFF
-# From a clean checkout to GDS and the hand-off views, then the sign-off and the own checks. Both run
-# even if one fails, and the target fails if either did.
-signoff: views
+# From a clean checkout to GDS, the ECO rounds and the hand-off views, then the sign-off of the last round's
+# layout and the own checks. Both run even if one fails, and the target fails if either did.
+signoff: eco
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 -D results=$(FLOW_FINAL) -D synthesis=$(FLOW_RESULTS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

@@ -20,11 +20,12 @@ include $(CHECKS_PROJECT)/flow/flow.mk
 endif
 
 # INPUTS
-CHECK_RESULTS ?= $(FLOW_RESULTS)
+# The final layout is the last ECO round's; placement and synthesis are the base flow's.
+CHECK_RESULTS ?= $(FLOW_FINAL)
 CHECK_FINAL_ODB ?= $(CHECK_RESULTS)/6_final.odb
 CHECK_FINAL_NETLIST ?= $(CHECK_RESULTS)/6_final.v
-CHECK_PLACED_ODB ?= $(CHECK_RESULTS)/3_place.odb
-CHECK_SYNTH_NETLIST ?= $(CHECK_RESULTS)/1_2_yosys.v
+CHECK_PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
+CHECK_SYNTH_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
 CHECK_CHAIN_ORDER ?= $(wildcard $(CHECK_RESULTS)/scan_chains_final.txt)
 CHECK_PARASITICS ?= extract
 CHECK_SDC ?= $(CHECKS_PROJECT)/constraints/ouse_acq_func.sdc

@@ -88,35 +88,54 @@ finish: route
 
 # HAND-OFF VIEWS
 # Each corner is timed in a session of its own, so that no view takes another corner's delays.
-FLOW_VIEWS = $(FLOW_RESULTS)/views
+# Arguments: flow variant, its results folder.
 FLOW_VIEW_CORNERS = slow typ fast
+define flow_views
+	rm -rf $(2)/views && mkdir -p $(2)/views \
+	$(foreach corner,$(FLOW_VIEW_CORNERS),&& $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(FLOW_SCRIPTS)/views.tcl \
+	  RUN_LOG_NAME_STEM=views_$(corner) VIEW_CORNER=$(corner) VIEW_DIR=$(2)/views \
+	  && test -s $(2)/views/ouse_acq_$(corner).lib && test -s $(2)/views/ouse_acq_$(corner).spef) \
+	&& $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(FLOW_SCRIPTS)/scan_chains.tcl RUN_LOG_NAME_STEM=scan_chains \
+	&& test -s $(2)/scan_chains_final.txt \
+	&& cp $(2)/6_final.gds $(2)/views/ouse_acq.gds \
+	&& cp $(2)/6_final.v $(2)/views/ouse_acq.v \
+	&& cp constraints/ouse_acq_func.sdc constraints/ouse_acq_shift.sdc $(2)/views \
+	&& test -s $(2)/views/ouse_acq.lef
+endef
+FLOW_VIEWS = $(FLOW_RESULTS)/views
+FLOW_VIEWS_KEY_INPUTS = $(FLOW_VIEWS_INPUTS) $(FLOW_PROJECT)/constraints/ouse_acq_func.sdc \
+  $(FLOW_PROJECT)/constraints/ouse_acq_shift.sdc
 views: finish
-	$(call flow_stage,views,finish,$(FLOW_VIEWS_INPUTS) $(FLOW_PROJECT)/constraints/ouse_acq_func.sdc \
-	  $(FLOW_PROJECT)/constraints/ouse_acq_shift.sdc,,$(FLOW_VIEWS)/ouse_acq.lef,\
-	  rm -rf $(FLOW_VIEWS) && mkdir -p $(FLOW_VIEWS) \
-	  $(foreach corner,$(FLOW_VIEW_CORNERS),&& $(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/views.tcl \
-	    RUN_LOG_NAME_STEM=views_$(corner) VIEW_CORNER=$(corner) VIEW_DIR=$(FLOW_VIEWS) \
-	    && test -s $(FLOW_VIEWS)/ouse_acq_$(corner).lib && test -s $(FLOW_VIEWS)/ouse_acq_$(corner).spef) \
-	  && $(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/scan_chains.tcl RUN_LOG_NAME_STEM=scan_chains \
-	  && test -s $(FLOW_RESULTS)/scan_chains_final.txt \
-	  && cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/ouse_acq.gds \
-	  && cp $(FLOW_RESULTS)/6_final.v $(FLOW_VIEWS)/ouse_acq.v \
-	  && cp constraints/ouse_acq_func.sdc constraints/ouse_acq_shift.sdc $(FLOW_VIEWS) \
-	  && test -s $(FLOW_VIEWS)/ouse_acq.lef)
+	$(call flow_stage,views,finish,$(FLOW_VIEWS_KEY_INPUTS),,$(FLOW_VIEWS)/ouse_acq.lef,\
+	  $(call flow_views,base,$(FLOW_RESULTS)))
 
 # Placement and routed congestion of the final layout.
 pictures: finish
 	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/picture.tcl RUN_LOG_NAME_STEM=picture PICTURE_ODB=$(FLOW_RESULTS)/6_final.odb \
 	  PICTURE_ROUTED=1 PICTURE_DIR=$(FLOW_WORK) PICTURE_STEM=ouse_acq PICTURE_EXT=png
 
-# ECO
-# A round on the routed database, in a flow variant of its own, followed by the flow's final report and
-# GDS. ECO_EDITS may name a Tcl file with the changes; without it the round repairs timing.
-FLOW_ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ouse_acq/eco
+# ECO ROUNDS
+# Each round repairs timing on the routed database of the round before, timed with that database's own
+# extracted parasitics (its views), in a flow variant of its own: eco1 on the base flow's result, eco2 on
+# eco1's, and so on. Each is followed by the flow's final report, GDS and views. The last round's result
+# is the design that is signed off. ECO_EDITS may name a Tcl file of changes for the first round; without
+# it the round repairs timing.
+FLOW_ECO_ROUNDS ?= 3
+FLOW_VARIANTS = $(FLOW_WORK)/results/ihp-sg13g2/ouse_acq
+FLOW_FINAL = $(FLOW_VARIANTS)/eco$(FLOW_ECO_ROUNDS)
+FLOW_ECO_INPUTS = $(FLOW_SCRIPTS)/eco.tcl $(FLOW_VIEWS_KEY_INPUTS)
+# Arguments: round, source results folder, edits.
+define flow_eco_round
+	rm -rf $(FLOW_VARIANTS)/eco$(1) && mkdir -p $(FLOW_VARIANTS)/eco$(1) \
+	&& cp $(FLOW_RESULTS)/scan_chains.txt $(FLOW_VARIANTS)/eco$(1)/ \
+	&& $(ORFS) FLOW_VARIANT=eco$(1) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_SOURCE=$(2) ECO_SPEF=$(2)/views/ouse_acq_%s.spef ECO_EDITS="$(3)" \
+	&& test -s $(FLOW_VARIANTS)/eco$(1)/6_1_fill.odb \
+	&& $(ORFS) FLOW_VARIANT=eco$(1) do-6_report do-gds \
+	&& cp $(FLOW_VARIANTS)/eco$(1)/6_1_fill.sdc $(FLOW_VARIANTS)/eco$(1)/6_final.sdc \
+	&& $(call flow_views,eco$(1),$(FLOW_VARIANTS)/eco$(1))
+endef
 eco: views
-	@mkdir -p $(FLOW_ECO_RESULTS)
-	cd $(FLOW_PROJECT) && $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=eco \
-	    ECO_SOURCE=$(FLOW_RESULTS) ECO_SPEF=$(FLOW_VIEWS)/ouse_acq_%s.spef ECO_EDITS="$(ECO_EDITS)" \
-	  && test -s $(FLOW_ECO_RESULTS)/6_1_fill.odb \
-	  && $(ORFS) FLOW_VARIANT=eco do-6_report do-gds \
-	  && cp $(FLOW_ECO_RESULTS)/6_1_fill.sdc $(FLOW_ECO_RESULTS)/6_final.sdc
+	$(call flow_stage,eco,views,$(FLOW_ECO_INPUTS),ROUNDS=$(FLOW_ECO_ROUNDS) EDITS=$(ECO_EDITS),$(FLOW_FINAL)/views/ouse_acq.lef,\
+	  $(call flow_eco_round,1,$(FLOW_RESULTS),$(ECO_EDITS)) \
+	  $(foreach round,$(wordlist 2,$(FLOW_ECO_ROUNDS),1 2 3 4 5 6 7 8 9),&& $(call flow_eco_round,$(round),$(FLOW_VARIANTS)/eco$(shell expr $(round) - 1),)))

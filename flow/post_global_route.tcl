@@ -7,6 +7,9 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+# Global-route parasitics read the long search nets about 0.2 ns better than extraction does (run 6:
+# -0.035 ns here, -0.243 ns at sign-off on the same paths), so setup is repaired here with a wider margin.
+set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_SLACK_MARGIN)
 repair_timing_helper
 global_route -start_incremental
 detailed_placement

@@ -6,6 +6,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 # routing seldom needs another round (post_global_route.tcl).
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+# Setup margin of that last repair: global-route parasitics read long nets better than extraction does.
+export GRT_SETUP_SLACK_MARGIN = 0.25
 
 # DETAILED ROUTE
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

@@ -2,10 +2,12 @@ include = "signoff/ouse_acq.limits.toml"
 design = "design.json"
 
 [vars]
-results = "build/flow/results/ihp-sg13g2/ouse_acq/base"
+# The synthesized netlist comes from the base flow, the layout from the last ECO round (make eco).
+synthesis = "build/flow/results/ihp-sg13g2/ouse_acq/base"
+results = "build/flow/results/ihp-sg13g2/ouse_acq/eco3"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$synthesis/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
