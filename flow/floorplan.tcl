@@ -121,10 +121,13 @@ place_sram [lindex $correlation 3] [expr {$core_lx + $corr_pitch}] $core_ly MX
 set corr_east [expr {$core_lx + $corr_pitch + $corr_width}]
 
 # SPECTRUM BANKS
-# Bank A (pins south) sits above bank B (pins north) across the combiner channel, centred in the band
-# between the correlation rows. The pair ends 120 um short of the east edge, which leaves room for the
-# search, the fabric side of the result crossing and the m_res pins, and the channel is 360 um high.
-# Either moves so that the west band and the channel are planned at 65% at most.
+# Bank A (pins south) sits above bank B (pins north) across the combiner channel. Global routing can
+# cross a bank only on TopMetal1, a few tracks a tile, so the logic placed beyond a bank (north of A,
+# south of B) reached the channel by long detours (run r8: a combiner-to-search net of 0.21 pF, about
+# 1,300 um, round bank B's west end). The banks therefore stand as far out as the halos allow, two halos
+# from their correlation rows, and the channel between them is as high as the band gives; the areas
+# beyond them shrink to the corners east of the correlation rows. The pair ends 120 um short of the east
+# edge, or further east if the west band needs it to be planned at 65% at most.
 set planned 0.65
 set spec_width [[[lindex $spectrum 0] getMaster] getWidth]
 set spec_height [[[lindex $spectrum 0] getMaster] getHeight]
@@ -133,11 +136,12 @@ set west_needed [expr {$cells(west) / $planned / $band_height}]
 set spec_x [expr {max($core_ux - round(120.0 * $dbu) - $spec_width, $core_lx + $west_needed + $halo)}]
 set spec_x [expr {$core_lx + round(ceil(($spec_x - $core_lx) / double($site_width))) * $site_width}]
 set channel_needed [expr {$cells(channel) / $planned / ($spec_width + 2 * $halo) + 2 * $halo}]
-set channel [expr {max(360.0 * $dbu, $channel_needed)}]
-set channel [expr {round(ceil($channel / $row_height)) * $row_height}]
-set band_centre [expr {($core_ly + $core_uy) / 2}]
-set bank_b_y [expr {$band_centre - $channel / 2 - $spec_height}]
-set bank_b_y [expr {$core_ly + ($bank_b_y - $core_ly) / $row_height * $row_height}]
+set bank_b_y [expr {$core_ly + round(ceil(($corr_height + 2 * $halo) / double($row_height))) * $row_height}]
+set bank_a_top_limit [expr {$core_uy - $corr_height - 2 * $halo - $spec_height}]
+set channel [expr {($bank_a_top_limit - $bank_b_y - $spec_height) / $row_height * $row_height}]
+if {$channel < $channel_needed} {
+  error "Floorplan: the channel between the banks is lower than its cells need"
+}
 set bank_a_y [expr {$bank_b_y + $spec_height + $channel}]
 set row_gap [expr {$core_uy - $corr_height - $bank_a_y - $spec_height}]
 puts [format "Floorplan: west band %.1f um, channel %.1f um, %.1f um from the banks to the correlation rows" \

@@ -19,6 +19,10 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  set region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+  # The two routing tiles at each end of a macro keep their Metal5: routes turning round a bank's end
+  # overflowed there with none (run r10, four tiles).
+  set margin [expr {round(14.4 * $dbu)}]
+  set region [lmap value [list [expr {[$box xMin] + $margin}] [$box yMin] [expr {[$box xMax] - $margin}] [$box yMax]] \
+    {expr {double($value) / $dbu}}]
   set_global_routing_region_adjustment $region -layer Metal5 -adjustment 1.0
 }

@@ -1,6 +1,8 @@
 # GLOBAL ROUTE
 # The layer adjustments of global_route.tcl, and Metal4 blocked over the SRAMs until detailed routing is done.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+# More rounds to clear overflow: 30 left three tiles in the gap between bank B and its correlation row (r10).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
 
 # Drivers, hold and antennas are repaired once more after global routing, with margins, so that detailed
 # routing seldom needs another round (post_global_route.tcl).
