@@ -136,8 +136,9 @@ set west_needed [expr {$cells(west) / $planned / $band_height}]
 set spec_x [expr {max($core_ux - round(120.0 * $dbu) - $spec_width, $core_lx + $west_needed + $halo)}]
 set spec_x [expr {$core_lx + round(ceil(($spec_x - $core_lx) / double($site_width))) * $site_width}]
 set channel_needed [expr {$cells(channel) / $planned / ($spec_width + 2 * $halo) + 2 * $halo}]
-set bank_b_y [expr {$core_ly + round(ceil(($corr_height + 2 * $halo) / double($row_height))) * $row_height}]
-set bank_a_top_limit [expr {$core_uy - $corr_height - 2 * $halo - $spec_height}]
+set bank_gap [expr {2 * $halo + round(20.0 * $dbu)}]
+set bank_b_y [expr {$core_ly + round(ceil(($corr_height + $bank_gap) / double($row_height))) * $row_height}]
+set bank_a_top_limit [expr {$core_uy - $corr_height - $bank_gap - $spec_height}]
 set channel [expr {($bank_a_top_limit - $bank_b_y - $spec_height) / $row_height * $row_height}]
 if {$channel < $channel_needed} {
   error "Floorplan: the channel between the banks is lower than its cells need"
