@@ -124,9 +124,11 @@ set corr_east [expr {$core_lx + $corr_pitch + $corr_width}]
 # Bank A (pins south) sits above bank B (pins north) across the combiner channel. Global routing can
 # cross a bank only on TopMetal1, a few tracks a tile, so the logic placed beyond a bank (north of A,
 # south of B) reached the channel by long detours (run r8: a combiner-to-search net of 0.21 pF, about
-# 1,300 um, round bank B's west end). The banks therefore stand as far out as the halos allow, two halos
-# from their correlation rows, and the channel between them is as high as the band gives; the areas
-# beyond them shrink to the corners east of the correlation rows. The pair ends 120 um short of the east
+# 1,300 um, round bank B's west end). The banks therefore stand close to their correlation rows, two
+# halos and 20 um from them, and the channel between them is as high as the band then gives; the areas
+# beyond them shrink to the corners east of the correlation rows. A gap of two halos alone (43.6 um)
+# crowded the correlation SRAM pins that face it (run r10: setup -0.17 ns at global route, against
+# +0.12 ns with this gap in run r11). The pair ends 120 um short of the east
 # edge, or further east if the west band needs it to be planned at 65% at most.
 set planned 0.65
 set spec_width [[[lindex $spectrum 0] getMaster] getWidth]
