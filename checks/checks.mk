@@ -26,6 +26,8 @@ CHECK_FINAL_ODB ?= $(CHECK_RESULTS)/6_final.odb
 CHECK_FINAL_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 CHECK_PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
 CHECK_SYNTH_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
+# The floorplan check takes the starting utilization from the synthesized database in this folder.
+CHECK_SYNTH_RESULTS ?= $(FLOW_RESULTS)
 CHECK_CHAIN_ORDER ?= $(wildcard $(CHECK_RESULTS)/scan_chains_final.txt)
 CHECK_PARASITICS ?= extract
 CHECK_SDC ?= $(CHECKS_PROJECT)/constraints/ouse_acq_func.sdc
@@ -61,7 +63,7 @@ check-floorplan:
 	@mkdir -p $(CHECK_WORK)/floorplan
 	@test -f $(CHECK_FINAL_ODB) || { echo "FAIL floorplan: no file $(CHECK_FINAL_ODB)"; exit 1; }
 	timeout $(CHECK_TIMEOUT) $(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan_final \
-	  FLOW_CHECKED=$(CHECK_FINAL_ODB) RESULTS_DIR=$(CHECK_RESULTS) LOG_DIR=$(CHECK_WORK)/floorplan \
+	  FLOW_CHECKED=$(CHECK_FINAL_ODB) RESULTS_DIR=$(CHECK_SYNTH_RESULTS) LOG_DIR=$(CHECK_WORK)/floorplan \
 	  REPORTS_DIR=$(CHECK_WORK)/floorplan OBJECTS_DIR=$(CHECK_WORK)/floorplan
 
 # IDLE POWER

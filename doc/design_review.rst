@@ -10,9 +10,8 @@ that could be shown with a failing case, its fix as it now stands in the
 specification, and the test or run that covers it.
 
 The bench runs named below pass on the RTL of the revision that the README
-names. The first full sign-off run (f1 in runs/) passed the grid and IR checks.
-Its crossing check found the crossings unlisted. With them listed, the
-crossing and structure checks pass on the f1 netlist (run x1 in runs/).
+names. The full sign-off run f3 in runs/ (SIGNOFF PASS) covers the rows that
+name sign-off checks; earlier runs are named where they decided a fix.
 
 Findings
 --------
@@ -76,8 +75,9 @@ Findings
      - high
      - The fabric gate's enable is a ``clk_fab`` flop fed from the fabric
        side's own state. The sequencer drives only core gates.
-     - crossing check in the full sign-off run, ``test=core_reset`` (core
-       reset alone while a complete packet is being sent)
+     - crossing check in the full sign-off runs f2 and f3 (pass, 6 of 6
+       items), ``test=core_reset`` (core reset alone while a complete packet
+       is being sent)
    * - 6
      - An all-zero candidate. With strictly-greater insertion against empty
        entries of energy 0 no tuple enters, and the result looks fully
@@ -94,7 +94,8 @@ Findings
        across the combiner channel, and Metal5 straps cross every SRAM's
        upright stripes.
      - floorplan script in CI (orientation), global placement in CI (an
-       unconnected supply fails), grid and IR in the full sign-off run
+       unconnected supply fails), grid and IR in the full sign-off run f3
+       (pass; drop 0.15% on each rail)
    * - 8
      - The unit counts add up to 24,000, and 24,000 plus 5,000 was given as
        31,000, so ``LANES`` would have been chosen from a wrong figure.
@@ -110,16 +111,19 @@ Findings
      - Replication in the RTL for every register above 24 loads, listed per
        signal (specification, section Register fanout). The list also covers
        the complex multiplier's operands.
-     - own fanout check (``make check-fanout``); on run p1 it still finds
-       24 registers over 24 loads, an open miss listed in the sign-off
-       pending list
+     - own fanout check (``make check-fanout``): 24 registers over 24 loads
+       on run p1 and 8 on r6; with the copies of commit d45777f none on
+       r11's placement (largest 24)
    * - 10
      - With the spectrum banks upright the gap left for the combiner and
        search was 68 to 75% full while the west band was 32% full.
      - medium
      - Floorplan redrawn (see 7). The floorplan script reports each region's
        planned density, counted on the placed area, and holds it to 70%.
-     - region densities at placement, with the congestion map in runs/
+     - region densities of the floorplan script in run r11 (west band
+       65.2%, channel 53.9%, the rest 33.6%), congestion map of f3 in
+       runs/. The banks now stand 62.5 um from the correlation rows, so
+       that less logic lies beyond them (runs/floorplan_r7_r11.rst)
    * - 11
      - A core reset in the middle of a packet. The source sends the rest,
        which is parsed as a new packet. A dump word whose bits 31:28 read 1

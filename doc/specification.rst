@@ -634,7 +634,7 @@ kit LEF) and its ``VDD!``, ``VDDARRAY!`` and ``VSS!`` stripes upright on
 Metal4. Each faces the logic that uses it, and none is rotated, so every
 stripe stays upright under the Metal5 straps.
 
-.. list-table:: Macro placement (positions are estimates from the outline above)
+.. list-table:: Macro placement (planned positions; the floorplan script's, run r11, in the paragraph below)
    :header-rows: 1
 
    * - Macro
@@ -668,7 +668,7 @@ stripe stays upright under the Metal5 straps.
 
 Channels between macros, and between a macro and a core edge it is not flush
 with, are at least 20 um. The correlation rows reach 873 um east. The
-spectrum banks face each other across a channel of about 440 um, which holds
+spectrum banks face each other across a channel of about 530 um, which holds
 the spectrum capture registers, the write drivers and the combiner. The
 transform's output enters the channel at its west mouth. Search and the core
 side of ``result_cdc`` sit at the east mouth and in the free area north-east
@@ -706,9 +706,18 @@ region's free area. A region above 70% is widened or moved before placement.
 
 The plan's geometry (a 360 um channel starting 500 um from the west edge) gave
 57% and 65% on the synthesized area, which reach about 74% and 85% once placed.
-We therefore widen the channel to about 440 um and move the bank pair to about
-540 um. Bank A and bank B then keep about 100 um to the correlation rows, and
-the pair ends about 80 um short of the east edge.
+The channel was therefore widened to about 440 um and the bank pair moved to
+about 540 um.
+
+Routing later showed that global routing can cross a bank only on TopMetal1,
+so logic placed north of bank A or south of bank B reached the channel by long
+detours (runs r8 and r10 in runs/). The floorplan script now stands each bank
+two halos and 20 um (62.5 um) from its correlation row and makes the channel
+as high as the band then gives. In run r11 the correlation SRAMs sit at
+(15.84, 916.94), (472.80, 916.94), (15.84, 11.34) and (472.80, 11.34), the
+banks at (597.12, 790.12) in R0 and (597.12, 192.78) in MX, the channel is
+533 um high, and the planned densities are 65.2% (west band), 53.9% (channel)
+and 33.6% (the rest).
 
 Pins
 ~~~~

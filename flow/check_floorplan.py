@@ -25,6 +25,9 @@ def check(condition, message):
 
 
 def read(path):
+    if not os.path.isfile(path):
+        print(f"FAIL floorplan: no database {path}")
+        sys.exit(1)
     database = odb.dbDatabase.create()
     odb.read_db(database, path)
     return database, database.getChip().getBlock()

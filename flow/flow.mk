@@ -109,9 +109,9 @@ views: finish
 	$(call flow_stage,views,finish,$(FLOW_VIEWS_KEY_INPUTS),,$(FLOW_VIEWS)/ouse_acq.lef,\
 	  $(call flow_views,base,$(FLOW_RESULTS)))
 
-# Placement and routed congestion of the final layout.
-pictures: finish
-	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/picture.tcl RUN_LOG_NAME_STEM=picture PICTURE_ODB=$(FLOW_RESULTS)/6_final.odb \
+# Placement and routed congestion of the final layout, the last ECO round's.
+pictures: eco
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/picture.tcl RUN_LOG_NAME_STEM=picture PICTURE_ODB=$(FLOW_FINAL)/6_final.odb \
 	  PICTURE_ROUTED=1 PICTURE_DIR=$(FLOW_WORK) PICTURE_STEM=ouse_acq PICTURE_EXT=png
 
 # ECO ROUNDS

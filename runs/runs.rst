@@ -1,10 +1,15 @@
 Runs
 ====
 
-One row per run that decided something. Timing figures are at the slow
-corner (1.08 V, 125 C) with 5% derates and the specification's
+One row per run that decided something, failed ones too. Timing figures are
+at the slow corner (1.08 V, 125 C) with 5% derates and the specification's
 uncertainties; hold is at the fast corner. Before the clock tree, clocks are
-ideal. Records of each run are in the files named in the last column.
+ideal. Where sign-off ran, its figures are given; otherwise the flow's, with
+the sign-off-like parasitics of ``flow/parasitics.tcl`` from r4 on. Records
+of each run are in the files named in the last column.
+
+The RTL is frozen at commit d45777f (see the README). The signed-off layout
+is f3: run r11 with ECO rounds to eco3.
 
 .. list-table::
    :header-rows: 1
@@ -48,9 +53,7 @@ ideal. Records of each run are in the files named in the last column.
      -
      -
      -
-     - coverage passed (lines and branches over 90%), mutants 24 of 30 and
-       15 of 20 in control logic (26 and 14 needed); survivors in
-       build/signoff/mutants1/mutants/mutants.csv
+     - coverage passed (lines and branches over 90%), mutants 24 of 30 and 15 of 20 in control logic (26 and 14 needed)
    * - f1
      - 07599ac
      - GDS and full sign-off run
@@ -70,5 +73,124 @@ ideal. Records of each run are in the files named in the last column.
      -
      -
      -
-     - both pass (6 of 6 and 7 of 7 items) with the crossing entries, the
-       listed format-zero outputs and the declared scan insertion
+     - both pass with the crossing entries, the listed format-zero outputs and the declared scan insertion
+   * - r2, r3, r4
+     - RTL 94f0a98, scripts leading to 34af605
+     - detailed route, stopped
+     - +0.043 at global route (r2, r3), -0.512 (r4)
+     - 0 (r2, r3), -1.9 (r4)
+     - +0.101
+     - 0
+     - 160, 155, 159, stalled over bank B
+     -
+     - routing_r2_e3.rst
+   * - r5
+     - RTL 94f0a98
+     - global route, crashed (GRT-0228)
+     - -0.116 after the tree
+     - -30.8
+     - +0.099
+     -
+     -
+     -
+     - routing_r2_e3.rst
+   * - r6
+     - RTL 94f0a98, scripts of f6e0cae
+     - GDS; sign-off timing and layout checks
+     - -0.243 (sign-off)
+     - -9.57
+     - +0.011
+     - 0
+     - 0
+     - 667,487 cells
+     - routing_r2_e3.rst
+   * - e1, e2, e3
+     - on r6
+     - ECO rounds to GDS
+     - -0.089, -0.026, -0.030 (sign-off)
+     - -0.82, -0.065, -0.046
+     - +0.100, +0.101, +0.101
+     -
+     - 0
+     - 669,170 cells (e3)
+     - routing_r2_e3.rst
+   * - f2
+     - on e3
+     - full sign-off run
+     - -0.030
+     - -0.046
+     - +0.101
+     - 0
+     - 0
+     - 669,170 cells
+     - full_f2.rst: FAIL on slack, rtl (RTL changed under the run), record; 27 passed
+   * - m2
+     - d45777f
+     - bench, coverage and mutants on the final RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - all pass: 12 runs, lines 99.27%, branches 98.39%, mutants 26 of 30 and 15 of 20
+   * - r7
+     - fanout RTL before the valid split, f6e0cae + 0.25 ns margin
+     - GDS; sign-off slack, electrical, clocks
+     - -0.117 (sign-off)
+     - -0.843
+     - +0.035
+     - 0
+     - 0
+     - 672,105 cells
+     - floorplan_r7_r11.rst
+   * - r8
+     - d45777f, edc8504
+     - ECO round 2, stopped
+     - -0.548 at global route; -0.997 extracted
+     - -56; -75
+     - -0.030 extracted
+     - 0
+     - 0
+     - 670,387 cells
+     - floorplan_r7_r11.rst
+   * - r9a, r9b
+     - channel region trials
+     - clock tree, stopped
+     - -2.94, -3.30 before the post-tree repair
+     -
+     -
+     -
+     -
+     -
+     - floorplan_r7_r11.rst
+   * - r10
+     - 4df14db
+     - global route, stopped
+     - -0.170
+     - -0.578
+     - +0.102
+     - 0 after 46 of 100 rounds
+     -
+     -
+     - floorplan_r7_r11.rst
+   * - r11
+     - a64fcf7
+     - GDS
+     - +0.121 at global route; +0.220 extracted (sign-off)
+     - 0
+     - +0.059 (sign-off)
+     - 0
+     - 0
+     -
+     - full_f3.rst
+   * - f3
+     - r11 with eco1 to eco3
+     - ECO rounds, views and the full sign-off run: SIGNOFF PASS
+     - +0.221
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 661,817 cells, 1,471,170 core
+     - full_f3.rst, signoff.csv, f3_layout.png, f3_congestion.png

@@ -8,35 +8,51 @@ window under all eight data-sign patterns, and returns the four strongest
 (offset, edge, bin, pattern, energy) tuples on a 64-bit stream on the fabric
 clock. It is one flat IHP SG13G2 block at 143.22 MHz with six SRAM macros.
 
-![Placed layout, run p1](doc/layout.png)
+![Routed layout, run f3](doc/layout.png)
 
-The picture is the placed design of run p1, drawn by `flow/picture.tcl`. The
-block is **not signed off**. It has been taken to GDS once (run f1) and the
-full sign-off run on that GDS gave SIGNOFF FAIL, with DRC, LVS, routing,
-antennas, grid and IR clean and the misses listed below.
+The picture is the routed layout of run f3 (run r11 after its last ECO
+round), drawn by `flow/picture.tcl`; its routing congestion map is
+`runs/f3_congestion.png`. The block is **signed off**: `signoff run
+signoff/ouse_acq.toml` on that layout gave `SIGNOFF PASS` with 29 checks
+passed, in both modes at the slow, typical and fast corners (`runs/full_f3.rst`),
+and the project's own checks all pass on it.
 
 ## Targets and results
 
-Placement figures come from run p1 at commit 6e444c5, the bench figures from
-commit e2e49ab, and the routed figures from run f1 (RTL of commit 07599ac,
-flow scripts of its first version). Runs are described in `runs/`.
+Every figure below comes from run f3 unless the last column says otherwise:
+the RTL of commit d45777f and the flow scripts of commit a64fcf7 (9698857
+changes only a comment), taken to GDS by run r11 and three ECO rounds, then
+signed off. Runs are described in `runs/`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 6.982 ns, setup uncertainty 0.21 ns | +0.20 ns at placement; -0.32 ns routed (75 endpoints) | p1, f1 |
-| Fabric clock | 10.0 ns, setup uncertainty 0.3 ns | met routed | f1 |
-| Hold, fast corner | 0.05 ns uncertainty | -0.002 ns routed, one SRAM data pin | f1 |
-| Throughput | at most 21,700 cycles a candidate | 21,498 cycles (`FIGURE candidate_cycles`) | bench, test=workload |
+| Core clock, slow corner with OCV | 6.982 ns, setup uncertainty 0.21 ns | setup slack +0.221 ns | f3 (sign-off) |
+| Fabric clock | 10.0 ns, setup uncertainty 0.3 ns | met (worst setup over both clocks +0.221 ns) | f3 (sign-off) |
+| Hold, fast corner | 0.05 ns uncertainty | +0.101 ns | f3 (sign-off) |
+| Scan shift mode | 25 MHz, a quarter of the period each way at the ports | setup +27.7 ns, hold +0.101 ns | f3 (sign-off) |
+| Throughput | at most 21,700 cycles a candidate | 21,498 cycles (`bench_candidate_cycles`) | f3 (sign-off goals) |
 | Latency, last spectrum read to list | at most 18 cycles, fixed | 16 (bin k) and 17 (bin k+16), RTL assertion | bench, every run |
-| Outline | 1.4:1 at 53% starting utilization | 1428.48 x 1020.60 um core, 1.400, 53.0% | p1 |
-| Placed cells | about 31,000 (estimate) | 34,156 placed, 36,694 routed at LANES = 2 | p1, f1 |
-| Pin edges | stream and clocks west and east, scan south | held by `flow/check_floorplan.py` | CI |
-| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | held by `flow/check_floorplan.py`; routing check clean | CI, f1 |
-| Static IR drop | 3% per rail | 0.15% with supplies at every TopMetal1 pin | f1 |
-| Core clock insertion delay | at most 2.7 ns | 2.073 to 2.545 ns routed (own check, nominal extraction) | f1 |
-| Register fanout | at most 24 loads after placement | **miss**: 24 registers over, worst 46 | p1 (own check) |
-| Idle power | at most 15% of the workload | 11.1% (9.05 of 81.67 mW, typical) | f1 (own check) |
-| DRC, LVS, antennas | clean | clean | f1 |
+| Outline | 1.4:1 at 53% starting utilization | 1436.16 x 1024.38 um core, 1.402, 53.1% | f3 (own floorplan check) |
+| Placed cells | about 31,000 (estimate) | 34,640 placed at placement (r11); 38,785 synthesized cells counted by sign-off (62,000 allowed); 661,817 um2 of cells routed | r11, f3 |
+| Pin edges | stream and clocks west and east, scan south | held by `flow/check_floorplan.py` | f3, CI |
+| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | 0 nets above TopMetal1 | f3 (sign-off routing) |
+| Static IR drop | 3% per rail | 0.152% VSS, 0.150% VDD, ideal supplies at the TopMetal1 pins | f3 (sign-off) |
+| Clock pin slew | 150 ps at typical | 144.5 ps | f3 (sign-off) |
+| Core clock insertion delay | at most 2.7 ns | 1.553 to 1.972 ns at slow with derates | f3 (own check) |
+| Register fanout | at most 24 loads after placement | largest 24 | r11 placement (own check) |
+| Idle power | at most 15% of the workload | 10.1% (7.993 of 78.895 mW, typical) | f3 (own check) |
+| Power on the workload | (recorded) | 83.12 mW at typical | f3 (sign-off) |
+| DRC, LVS, antennas | clean | clean | f3 (sign-off) |
+| Coverage | 90% of lines and branches | lines 99.27%, branches 98.39% | f3 (sign-off) |
+| Mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 15 of 20 | f3 (sign-off) |
+
+## RTL freeze
+
+The RTL is frozen at commit d45777f. Its last change replicated the
+registers that the own fanout check found over 24 loads on run r6's
+placement (`runs/floorplan_r7_r11.rst`). From here an RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
+Coverage runs in CI (`make function`).
 
 ## What is closed and what is open
 
@@ -44,31 +60,33 @@ Closed:
 
 - The specification (`doc/specification.rst`), the interface (`doc/interface.rst`) and the review table (`doc/design_review.rst`).
 - The bit-exact model (`model/`) and the cases it generates (`tests/cases/`).
-- The full RTL at LANES = 2 (`rtl/`), with unit benches in `tests/unit/`. All bench runs also pass from all-ones and random start states since commit 94f0a98.
-- The top-level bench (`tb/`): 12 runs, all passing on the RTL under `signoff run --only lock,design,bench,mutants` (21 s of simulation). Coverage passed at 90% of lines and branches (run m1).
-- Constraints by mode (`constraints/`), the flow to GDS (`flow/`), and `signoff run --early` passing on the placed database.
+- The RTL at LANES = 2 (`rtl/`), frozen, with unit benches in `tests/unit/`.
+- The top-level bench (`tb/`): 12 runs, passing on the RTL, on the synthesized and on the final netlist (sign-off gatesim, from three random starts and from all ones). Surviving mutants are each explained in `tb/README.rst`.
+- Constraints by mode (`constraints/`), the flow to GDS with three scripted ECO rounds (`flow/`), the hand-off views (GDS, LEF, Liberty at slow, typical and fast, each from a session of its own, netlist, SPEF for each corner, SDC), the own checks (`checks/`).
+- The full sign-off of run f3: `SIGNOFF PASS`, figures recorded in `runs/signoff.csv` (written by `signoff run --record`). `signoff/pending` is empty and has been removed.
 
 Open:
 
-- Mutants pass with little margin on the default draw: 26 of 30 over all modules (26 needed) and 15 of 20 in control logic (14 needed), in CI on commit 8464eac. A second draw (`--seed 2`) gave 28 of 30 and 18 of 20. The remaining survivors were each worked through by hand and found unable to change an output under legal inputs (reasons in `tb/README.rst`), but the tool's proofs time out on them, so they stay survivors.
-- Setup at the slow corner after routing (-0.32 ns in f1), the SRAM read-data capacitance and two clock-pin slews (f1). The flow scripts at the current commit move the capture flops to the SRAM pins, hang the SRAM clock pins ahead of their capture flops, repair with per-corner parasitics and keep Metal5 free over the macros in global routing. A trial of the routing change converged to zero violations, but no complete run of these scripts to GDS and sign-off has been made, so the only routed GDS (f1) is from the earlier scripts.
-- Register fanout: 24 registers drive more than 24 loads after placement (own check, listed in `signoff/pending`).
-- The own checks (`checks/`, `make own-checks`) ran on f1, not yet on a run of the current scripts.
-- The RTL is not frozen, and coverage is not yet in CI.
-- `runs/signoff.csv` is not recorded, so the full run's record check fails.
+- Mutants pass with little margin: 26 of 30 (26 needed) and 15 of 20 (14 needed). The four and five survivors were worked through by hand and cannot change an output under legal inputs (`tb/README.rst`), but the tool's proofs time out on them.
+- The IR figure assumes ideal supplies on every TopMetal1 pin; it says little until the SoC's feed points are known.
+- The committed scripts have not yet been run from an empty build folder in one piece: f3's stages up to global route ran from a copy of the scripts identical to commit a64fcf7, the rest from the repository at that commit, in one work folder. A `make signoff` from a clean checkout is the release check still to do. Run r11 used 6 threads up to global route and 8 after it; a stopped rerun at 2 threads gave the same slacks after the clock tree and global route.
+- The spectrum SRAM data pins carry the worst hold (+0.101 ns at fast), set by the 0.1 ns hold margin of the flow's repair.
 
 ## Use
 
 Tools: the `signoff` command (the project's sign-off), Yosys with read_slang,
-OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator, Python 3 with
-NumPy, and the IHP SG13G2 kit (`$PDK_ROOT`). `build/` holds every result.
+OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator, Icarus Verilog,
+Python 3 with NumPy, and the IHP SG13G2 kit (`$PDK_ROOT`). `build/` holds
+every result.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-tests, generated cases unchanged, `signoff run --only lock,design,bench,mutants`, the flow through global placement with its checks and `signoff run --early` |
+| `make ci` | the test command: model self-tests, generated cases unchanged, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks and `signoff run --early` |
 | `make cases` | regenerates `tests/cases/` from the model |
-| `make place LANES=2` | synthesis, floorplan and placement, each stage rerun only when its inputs change |
-| `make finish`, `make views` | clock tree, routing, GDS, and the hand-off views (LEF, Liberty at slow, typical and fast, netlist, SPEF, SDC) |
-| `signoff run signoff/ouse_acq.toml` | the full sign-off on the GDS in `build/flow` |
+| `make place LANES=2` | synthesis, floorplan and placement, each stage rerun only when its inputs' content changes |
+| `make finish`, `make views` | clock tree, routing, GDS, and the base flow's hand-off views |
+| `make eco` | three ECO rounds on the routed database, each with its own views; the last (`eco3`) is the signed-off layout |
+| `make signoff FLOW_CORES=8` | everything from a clean checkout to `eco3`, then `signoff run` on it and the own checks |
 | `make own-checks` | the project's own checks on the same results (`checks/`) |
+| `make pictures` | layout picture and congestion map of the last ECO round |
 | `tb/run.sh` | the bench's runs with Verilator, outside sign-off |
