@@ -121,3 +121,17 @@ The own fanout check had read r11's placement before that (it ran second of
 the own checks, five minutes before the placement was rewritten), and the
 same check on eco3's routed database gives the same largest count. The
 pictures were then drawn from eco3 directly with ``flow/picture.tcl``.
+
+Rebuild from a clean checkout (run f4)
+--------------------------------------
+
+A fresh clone of commit f81f738, with an empty build folder, ran
+``make signoff FLOW_CORES=8``: synthesis to GDS, the three ECO rounds and
+their views, the sign-off on eco3 and the own checks, in 70 min 38 s. It
+landed on the same figures as f3: setup +0.020 ns after the tree and
++0.121 ns at global route, eco3 setup +0.221 ns (0.22088) and hold +0.101 ns
+(0.10058), ``SIGNOFF PASS ouse_acq: 29 passed``, and the record check
+passed (16 of 16 figures within 2% of ``runs/signoff.csv``). Every own check
+passed with f3's figures (insertion 1.972 ns, fanout 24, idle 10.1%, nine
+chains, four-state, floorplan). The lock check was not applicable there,
+since the clone has no copy of the locked limits beside it; f3 passed it.

@@ -194,3 +194,13 @@ is f3: run r11 with ECO rounds to eco3.
      - 0
      - 661,817 cells, 1,471,170 core
      - full_f3.rst, signoff.csv, f3_layout.png, f3_congestion.png
+   * - f4
+     - f81f738
+     - clean checkout, ``make signoff FLOW_CORES=8``: GDS, ECO rounds, SIGNOFF PASS, own checks pass
+     - +0.221
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 661,817 cells
+     - full_f3.rst (same figures as f3; record check 16 of 16)

@@ -64,13 +64,13 @@ Closed:
 - The top-level bench (`tb/`): 12 runs, passing on the RTL, on the synthesized and on the final netlist (sign-off gatesim, from three random starts and from all ones). Surviving mutants are each explained in `tb/README.rst`.
 - Constraints by mode (`constraints/`), the flow to GDS with three scripted ECO rounds (`flow/`), the hand-off views (GDS, LEF, Liberty at slow, typical and fast, each from a session of its own, netlist, SPEF for each corner, SDC), the own checks (`checks/`).
 - The full sign-off of run f3: `SIGNOFF PASS`, figures recorded in `runs/signoff.csv` (written by `signoff run --record`). `signoff/pending` is empty and has been removed.
+- The rebuild from a clean checkout: `make signoff FLOW_CORES=8` on a fresh clone of commit f81f738 (run f4, 71 min) reproduced f3's figures exactly, with `SIGNOFF PASS` and the record check passing. Run r11 ran at 6 threads up to global route and f4 at 8, with the same slacks at each stage.
 
 Open:
 
 - Mutants pass with little margin: 26 of 30 (26 needed) and 15 of 20 (14 needed). The four and five survivors were worked through by hand and cannot change an output under legal inputs (`tb/README.rst`), but the tool's proofs time out on them.
 - The IR figure assumes ideal supplies on every TopMetal1 pin; it says little until the SoC's feed points are known.
-- The committed scripts have not yet been run from an empty build folder in one piece: f3's stages up to global route ran from a copy of the scripts identical to commit a64fcf7, the rest from the repository at that commit, in one work folder. A `make signoff` from a clean checkout is the release check still to do. Run r11 used 6 threads up to global route and 8 after it; a stopped rerun at 2 threads gave the same slacks after the clock tree and global route.
-- The spectrum SRAM data pins carry the worst hold (+0.101 ns at fast), set by the 0.1 ns hold margin of the flow's repair.
+- Hold reserve is thin: +0.101 ns at the fast corner on the spectrum SRAM data pins, which is the 0.1 ns hold margin of the flow's repair and no more.
 
 ## Use
 
