@@ -1019,7 +1019,10 @@ Drivers and loads
      - 10 fF
 
 Each input port drives one buffer at its pin, and each output is driven by a
-buffer at its pin. No cell drives more than eight loads (the kit's Liberty
+buffer at its pin. Placement leaves these buffers where timing pulls them, up
+to 395 um inside the block in run f3, so the first ECO round moves every one
+that lies more than 10 um from the core edge beside its pin back to that edge
+(``flow/port_buffers.tcl``). No cell drives more than eight loads (the kit's Liberty
 limit), clock trees included. ``A_DOUT`` may drive up to 64 fF (kit) and drives
 one flop at the pin.
 

@@ -16,7 +16,7 @@ foreach corner $::env(CORNERS) {
 source $scripts/slack.tcl
 
 # STARTING POINT
-# Only new and resized cells may move, so every placed cell is locked for legalization and its master
+# Only new, resized and moved cells may be legalized, so every other placed cell is locked for legalization and its master
 # and location are kept to find the nets that the round touches.
 remove_fillers
 source $scripts/pre_global_route.tcl
@@ -59,7 +59,8 @@ if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst

@@ -118,12 +118,14 @@ pictures: eco
 # Each round repairs timing on the routed database of the round before, timed with that database's own
 # extracted parasitics (its views), in a flow variant of its own: eco1 on the base flow's result, eco2 on
 # eco1's, and so on. Each is followed by the flow's final report, GDS and views. The last round's result
-# is the design that is signed off. ECO_EDITS may name a Tcl file of changes for the first round; without
-# it the round repairs timing.
+# is the design that is signed off. ECO_EDITS names a Tcl file of changes for the first round, which then
+# does not repair: by default the port buffers are moved to their pins, and the later rounds repair the
+# timing with the parasitics of that layout. An empty ECO_EDITS makes the first round repair as well.
 FLOW_ECO_ROUNDS ?= 3
 FLOW_VARIANTS = $(FLOW_WORK)/results/ihp-sg13g2/ouse_acq
 FLOW_FINAL = $(FLOW_VARIANTS)/eco$(FLOW_ECO_ROUNDS)
-FLOW_ECO_INPUTS = $(FLOW_SCRIPTS)/eco.tcl $(FLOW_VIEWS_KEY_INPUTS)
+ECO_EDITS ?= $(FLOW_SCRIPTS)/port_buffers.tcl
+FLOW_ECO_INPUTS = $(FLOW_SCRIPTS)/eco.tcl $(ECO_EDITS) $(FLOW_VIEWS_KEY_INPUTS)
 # Arguments: round, source results folder, edits.
 define flow_eco_round
 	rm -rf $(FLOW_VARIANTS)/eco$(1) && mkdir -p $(FLOW_VARIANTS)/eco$(1) \
@@ -136,6 +138,6 @@ define flow_eco_round
 	&& $(call flow_views,eco$(1),$(FLOW_VARIANTS)/eco$(1))
 endef
 eco: views
-	$(call flow_stage,eco,views,$(FLOW_ECO_INPUTS),ROUNDS=$(FLOW_ECO_ROUNDS) EDITS=$(ECO_EDITS),$(FLOW_FINAL)/views/ouse_acq.lef,\
+	$(call flow_stage,eco,views,$(FLOW_ECO_INPUTS),ROUNDS=$(FLOW_ECO_ROUNDS) EDITS=$(notdir $(ECO_EDITS)),$(FLOW_FINAL)/views/ouse_acq.lef,\
 	  $(call flow_eco_round,1,$(FLOW_RESULTS),$(ECO_EDITS)) \
 	  $(foreach round,$(wordlist 2,$(FLOW_ECO_ROUNDS),1 2 3 4 5 6 7 8 9),&& $(call flow_eco_round,$(round),$(FLOW_VARIANTS)/eco$(shell expr $(round) - 1),)))
