@@ -59,7 +59,31 @@ set ::clock_tree_built 1
 source $model_sdc
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ouse_acq_$corner -cell_name ouse_acq $views/ouse_acq_$corner.lib
+set library $views/ouse_acq_$corner.lib
+write_timing_model -library_name ouse_acq_$corner -cell_name ouse_acq $library
+
+# The model writer leaves the area without its semicolon and gives the supplies as signal inputs. Both
+# are mended, with the supplies as pg_pin groups at the corner's voltage.
+set input [open $library]
+set text [read $input]
+close $input
+if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> volts]} {
+  error "Views: no nominal voltage in $library"
+}
+regsub {(\n\s*area : [0-9.]+) *\n} $text "\\1;\n" text
+if {![regexp {\n\s*area : [0-9.]+;} $text]} {
+  error "Views: no area in $library"
+}
+regsub {(\n\s*nom_voltage[^\n]*)} $text "\\1\n  voltage_map (VDD, $volts);\n  voltage_map (VSS, 0.0);" text
+foreach {name type} {VDD primary_power VSS primary_ground} {
+  set pin "pin\\(\"$name\"\\) \\{\\s*direction : input;\\s*capacitance : 0.0000;\\s*\\}"
+  if {![regsub $pin $text "pg_pin(\"$name\") {\n      voltage_name : $name;\n      pg_type : $type;\n    }" text]} {
+    error "Views: no supply pin $name in $library"
+  }
+}
+set output [open $library w]
+puts -nonewline $output $text
+close $output
 
 # ABSTRACT
 if {$corner eq "typ"} {
