@@ -2,6 +2,7 @@
 #
 # make ci         what CI runs on every landing
 # make signoff    everything from a clean checkout to GDS, then the sign-off and the own checks
+# make handoff    the signed-off layout's views for the integrator in build/handoff, checked (after make signoff)
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := ci
@@ -10,6 +11,7 @@ SIGNOFF_CONFIG = signoff/ouse_acq.toml
 
 include flow/flow.mk
 include checks/checks.mk
+include flow/handoff.mk
 
 .PHONY: ci model-test cases-check function signoff
 
@@ -33,9 +35,10 @@ function:
 ci: model-test cases-check function flow-ci
 
 # SIGNOFF
-# From a clean checkout to GDS, the ECO rounds and the hand-off views, then the sign-off of the last round's
-# layout and the own checks. Both run even if one fails, and the target fails if either did.
-signoff: eco
+# From a clean checkout to GDS, the ECO rounds and the hand-off package, then the sign-off of the last
+# round's layout and the own checks, the view checks among them. Both run even if one fails, and the
+# target fails if either did.
+signoff: handoff-package
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 -D results=$(FLOW_FINAL) -D synthesis=$(FLOW_RESULTS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

@@ -1,9 +1,10 @@
 CHECKS_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 CHECKS_PROJECT := $(patsubst %/,%,$(dir $(CHECKS_DIR)))
 
-OWN_CHECKS = check-insertion-delay check-fanout check-floorplan check-idle-power check-scan-shift check-four-state
+OWN_CHECKS = check-insertion-delay check-fanout check-floorplan check-idle-power check-scan-shift check-four-state \
+  check-views check-feed-ir
 
-.PHONY: own-checks $(OWN_CHECKS)
+.PHONY: own-checks $(OWN_CHECKS) check-views-bad
 
 # Every check runs even after one has failed, and own-checks fails if any did. Each runs from this file
 # alone, so that own-checks works whichever makefile includes it.
@@ -31,6 +32,8 @@ CHECK_SYNTH_RESULTS ?= $(FLOW_RESULTS)
 CHECK_CHAIN_ORDER ?= $(wildcard $(CHECK_RESULTS)/scan_chains_final.txt)
 CHECK_PARASITICS ?= extract
 CHECK_SDC ?= $(CHECKS_PROJECT)/constraints/ouse_acq_func.sdc
+CHECK_VIEWS ?= $(CHECKS_PROJECT)/build/handoff
+CHECK_SIGNOFF_REPORT ?= $(CHECKS_PROJECT)/build/signoff/ouse_acq/report.json
 
 # LIMITS
 # The specification's figures; a tighter value serves to see a check fail.
@@ -42,6 +45,7 @@ CHECK_IDLE_LIMIT_PERCENT ?= 15
 CHECK_WORK ?= $(CHECKS_PROJECT)/build/checks
 CHECK_THREADS ?= 4
 CHECK_TIMEOUT ?= 3600
+CHECK_TOOL_TIMEOUT ?= 900
 CHECK_PYTHON ?= PYTHONDONTWRITEBYTECODE=1 python3 -u
 
 # CLOCK INSERTION DELAY
@@ -82,3 +86,32 @@ check-scan-shift:
 check-four-state:
 	cd $(CHECKS_PROJECT) && $(CHECK_PYTHON) $(CHECKS_DIR)/four_state.py --netlist $(CHECK_SYNTH_NETLIST) \
 	  --work $(CHECK_WORK)/four_state --timeout $(CHECK_TIMEOUT)
+
+# HAND-OFF VIEWS
+CHECK_VIEWS_OPTIONS = --odb $(CHECK_FINAL_ODB) --signoff-report $(CHECK_SIGNOFF_REPORT) --threads $(CHECK_THREADS) \
+  --timeout $(CHECK_TOOL_TIMEOUT)
+check-views:
+	cd $(CHECKS_PROJECT) && $(CHECK_PYTHON) $(CHECKS_DIR)/views.py $(CHECK_VIEWS) \
+	  $(CHECK_VIEWS_OPTIONS) --work $(CHECK_WORK)/views
+
+# The same check on a copy of the views with a fault made in each of several files. It passes only when the
+# view check fails on every fault.
+check-views-bad:
+	cd $(CHECKS_PROJECT) && $(CHECK_PYTHON) $(CHECKS_DIR)/views_bad.py $(CHECK_VIEWS) \
+	  --copy $(CHECK_WORK)/views_bad/package --timeout $(CHECK_TIMEOUT) -- $(CHECK_VIEWS_OPTIONS) --work $(CHECK_WORK)/views_bad
+
+# FEED IR DROP
+# Static drop with the chip's TopMetal2 straps as the only sources, through the TopVia2 cut at each crossing.
+# The pitch is the kit's stock grid unless CHECK_FEED_PITCH_UM is given. The power of each instance is the
+# workload's, from the sign-off power check of the same run.
+CHECK_SIGNOFF_POWER ?= $(CHECKS_PROJECT)/build/signoff/ouse_acq/power/instances.tsv
+CHECK_FEED_PITCH_UM ?= 75.6
+CHECK_FEED_OFFSET_UM ?= 13.6
+CHECK_IR_LIMIT_PERCENT ?= 3
+
+check-feed-ir:
+	@mkdir -p $(CHECK_WORK)/feed_ir
+	cd $(CHECKS_PROJECT) && CHECK_ODB=$(CHECK_FINAL_ODB) CHECK_POWER=$(CHECK_SIGNOFF_POWER) \
+	  CHECK_PITCH_UM=$(CHECK_FEED_PITCH_UM) CHECK_OFFSET_UM=$(CHECK_FEED_OFFSET_UM) \
+	  CHECK_LIMIT_PERCENT=$(CHECK_IR_LIMIT_PERCENT) CHECK_WORK=$(CHECK_WORK)/feed_ir \
+	  timeout $(CHECK_TIMEOUT) openroad -no_splash -exit -threads $(CHECK_THREADS) $(CHECKS_DIR)/feed_ir.tcl
