@@ -13,6 +13,14 @@ The bench runs named below pass on the RTL of the revision that the README
 names. The full sign-off run f3 in runs/ (SIGNOFF PASS) covers the rows that
 name sign-off checks; earlier runs are named where they decided a fix.
 
+Where the fault lives in the RTL, a patch in ``tests/cases/faults`` plants it
+back, and the sign-off configuration lists it as a ``[[fault]]`` that the bench
+must catch. The faults check applies each patch to a copy of the project and
+fails unless some bench run fails. The runs named as catching a fault are the
+ones that failed when the whole bench was run on the patched RTL
+(``tb/run.sh``). Rows 7 to 10 concern the plan and the layout, so a run of the
+flow or of an own script covers them and no test does.
+
 Findings
 --------
 
@@ -36,7 +44,9 @@ Findings
        intermediate (specification, section Arithmetic).
      - model cases ``fft_overflow``, ``fft_overflow_spread`` and
        ``full_scale``, replayed on the RTL in ``test=bubbles``,
-       ``test=config`` and ``test=core_reset``
+       ``test=config`` and ``test=core_reset``. Fault
+       ``w32_stage_width.patch`` (14-bit W32 product) is caught by
+       ``test=workload``, ``test=config`` and ``test=bubbles``
    * - 2
      - Candidates A and B back to back. B's header is accepted while A's last
        jobs still drain, so a single register set would give A's result B's
@@ -45,7 +55,11 @@ Findings
      - Tag and masks kept twice, latched at header acceptance and copied to
        the search set when the candidate's first job starts.
      - ``test=config`` (two candidates with different tags and masks and a
-       CONFIG packet between them), model case ``masks``
+       CONFIG packet between them), model case ``masks``. Fault
+       ``search_set_snapshot.patch`` (search set taken from the load set) is
+       caught by ``test=config`` and seven other runs (all but ``test=idle``
+       and the ``test=reset_min`` runs), with the next candidate's tag in the
+       header
    * - 3
      - At ``LANES`` = 2, lanes that take bin ``k``'s patterns and then bin
        ``k + 16``'s give the two bins of a word latencies four cycles apart,
@@ -54,7 +68,9 @@ Findings
      - Half the lanes serve bin ``k`` and half bin ``k + 16``. Both bests are
        ready together, and the list takes them in consecutive cycles, at 16
        and 17 cycles.
-     - RTL latency assertion in ``search``, in every bench run
+     - RTL latency assertion in ``search``, in every bench run. Fault
+       ``upper_bin_latency.patch`` (bin ``k + 16`` at 18 cycles) fails that
+       assertion in every run except ``test=idle``, which searches nothing
    * - 4
      - A burst of two-word DUMPS packets (length errors) makes a result every
        two cycles, against 50 to 80 core cycles for a packet to cross. With
@@ -66,7 +82,15 @@ Findings
        fabric buffer, and results leave in header order.
      - ``test=short_burst``, ``test=stall`` (``m_res_tready`` low for
        several candidate periods), model case ``short_burst``, every result
-       checked in order
+       checked in order. Three faults:
+
+       * ``first_job_wait.patch`` (first job not held for the fabric
+         buffer), caught by ``test=stall`` and ``test=config``
+       * ``header_slot_wait.patch`` (header not held for the slot), caught
+         by ``test=short_burst`` and the three ``test=reset_min`` runs
+       * ``header_store_wait.patch`` (header not held for the store), caught
+         in every run that loads a candidate, first by the store port
+         assertion in ``corr_store``
    * - 5
      - The fabric packet buffer's clock gate took its enable from a core
        flop. That is an unsynchronized enable on a gate of another clock,
@@ -85,7 +109,10 @@ Findings
      - medium
      - An empty entry ranks below every unmasked tuple. Strictly greater
        applies only between valid entries.
-     - model case ``all_zero``, replayed on the RTL in ``test=reset_min``
+     - model case ``all_zero``, replayed on the RTL in ``test=bubbles``
+       (and at random in ``test=reset_min``). Fault
+       ``empty_entry_rank.patch`` (empty entry ranked as energy 0) is caught
+       by ``test=bubbles`` only
    * - 7
      - Spectrum banks placed R90 and R270 turn their Metal4 supply stripes
        horizontal, parallel to the Metal5 straps, so nothing connects them.
@@ -93,9 +120,9 @@ Findings
      - No SRAM is rotated. The banks face each other (R0 above, MX below)
        across the combiner channel, and Metal5 straps cross every SRAM's
        upright stripes.
-     - floorplan script in CI (orientation), global placement in CI (an
-       unconnected supply fails), grid and IR in the full sign-off run f3
-       (pass; drop 0.15% on each rail)
+     - a run, not a test: the floorplan script in CI (orientation), global
+       placement in CI (an unconnected supply fails), grid and IR in the
+       full sign-off run f3 (pass; drop 0.15% on each rail)
    * - 8
      - The unit counts add up to 24,000, and 24,000 plus 5,000 was given as
        31,000, so ``LANES`` would have been chosen from a wrong figure.
@@ -103,7 +130,8 @@ Findings
      - 6,000 to 10,000 tree, scan-enable, tie, hold and repair cells come on
        top, giving 30,000 to 34,000 placed. ``LANES`` is chosen on the
        placed count.
-     - first synthesis and placement, counts recorded in runs/
+     - a run, not a test: the first synthesis and placement, with the
+       counts recorded in runs/
    * - 9
      - One copy of a pattern bit per lane drives 36 loads, the bank select 64
        and a transform switch control 52, against the limit of 24.
@@ -111,18 +139,19 @@ Findings
      - Replication in the RTL for every register above 24 loads, listed per
        signal (specification, section Register fanout). The list also covers
        the complex multiplier's operands.
-     - own fanout check (``make check-fanout``): 24 registers over 24 loads
-       on run p1 and 8 on r6; with the copies of commit d45777f none on
-       r11's placement (largest 24)
+     - a run, not a test: the own fanout check (``make check-fanout``) on
+       each placement, 24 registers over 24 loads on run p1 and 8 on r6;
+       with the copies of commit d45777f none on r11's placement (largest
+       24)
    * - 10
      - With the spectrum banks upright the gap left for the combiner and
        search was 68 to 75% full while the west band was 32% full.
      - medium
      - Floorplan redrawn (see 7). The floorplan script reports each region's
        planned density, counted on the placed area, and holds it to 70%.
-     - region densities of the floorplan script in run r11 (west band
-       65.2%, channel 53.9%, the rest 33.6%), congestion map of f3 in
-       runs/. The banks now stand 62.5 um from the correlation rows, so
+     - a run, not a test: region densities of the floorplan script in run
+       r11 (west band 65.2%, channel 53.9%, the rest 33.6%), congestion map
+       of f3 in runs/. The banks now stand 62.5 um from the correlation rows, so
        that less logic lies beyond them (runs/floorplan_r7_r11.rst)
    * - 11
      - A core reset in the middle of a packet. The source sends the rest,
@@ -135,7 +164,11 @@ Findings
        0x10, so the remainder always has type 0 or 15 and is dropped as one
        unknown packet.
      - ``test=core_reset`` (core reset in a DUMPS packet),
-       ``test=malformed``, model cases ``masks`` and ``protocol``
+       ``test=malformed``, model cases ``masks`` and ``protocol``. Fault
+       ``config_type_decode.patch`` (CONFIG decoded from bit 28 alone) is
+       caught by ``test=core_reset``, where the rest of the cut packet is
+       not counted as dropped, and by ``test=malformed``,
+       ``test=short_burst`` and the three ``test=reset_min`` runs
    * - 12
      - A core reset during the fifth beat's handshake. If the reset cleared
        the beat register while the request was already in the fabric's
@@ -145,8 +178,17 @@ Findings
      - No reset on the beat register, which changes only while request and
        acknowledge are both low. The fabric either takes the true fifth beat
        or discards the partial packet.
-     - ``test=reset_min`` (30 ns resets in each cycle of a beat transfer),
-       ``test=core_reset``
+     - ``test=reset_min`` (30 ns resets in each cycle of a beat transfer,
+       then core resets in the last cycles of a searched result's crossing),
+       ``test=core_reset``. Two faults:
+
+       * ``beat_register_reset.patch`` (the core reset clears the beat
+         register), caught by the last-beat resets of each of the three
+         ``test=reset_min`` runs, which see a zero fifth beat
+       * ``result_four_phase.patch`` (a toggle handshake in place of the
+         four-phase one), caught by ``test=fab_reset`` and the three
+         ``test=reset_min`` runs, where the fabric side takes a false beat
+         after a reset
    * - 13
      - Dropped-packet count taken when a result is formed. Unknown packets
        that arrive during a candidate's search are then reported with that
@@ -155,7 +197,11 @@ Findings
      - medium
      - The count is latched and cleared when the DUMPS header is accepted
        and travels with that candidate, searched or not.
-     - ``test=malformed``, model case ``protocol``
+     - ``test=malformed``, model case ``protocol``. Fault
+       ``dropped_count_latch.patch`` (live count read when the header is
+       sent) is caught by ``test=malformed``, ``test=core_reset``,
+       ``test=short_burst``, ``test=bubbles`` and the three
+       ``test=reset_min`` runs
    * - 14
      - Equal energies across the two bins of a word. Offering tuples in bin
        order (0 to 31) or in word order (``k`` then ``k + 16``) keeps
@@ -165,7 +211,9 @@ Findings
      - The order is fixed as word ``k`` ascending with bin ``k`` before bin
        ``k + 16``, in the interface note and in the model.
      - model cases ``equal_energies`` and ``all_zero``, replayed on the RTL
-       in ``test=stall``, ``test=bubbles`` and ``test=reset_min``
+       in ``test=stall``, ``test=bubbles`` and ``test=reset_min``. Fault
+       ``word_bin_order.patch`` (bin ``k + 16`` offered before bin ``k``) is
+       caught by ``test=config`` and ``test=bubbles``
 
 Cases that held
 ---------------

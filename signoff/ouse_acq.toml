@@ -90,3 +90,53 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains stitched after global placement"
+
+# FAULTS
+# Each patch plants back one RTL fault of the design review.
+[[fault]]
+patch = "tests/cases/faults/w32_stage_width.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/search_set_snapshot.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/upper_bin_latency.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/first_job_wait.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/header_store_wait.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/header_slot_wait.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/empty_entry_rank.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/config_type_decode.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/result_four_phase.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/beat_register_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/dropped_count_latch.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/word_bin_order.patch"
+fails = "bench"
