@@ -15,8 +15,9 @@ name sign-off checks; earlier runs are named where they decided a fix.
 
 Where the fault lives in the RTL, a patch in ``tests/cases/faults`` plants it
 back, and the sign-off configuration lists it as a ``[[fault]]`` that the bench
-must catch. The faults check applies each patch to a copy of the project and
-fails unless some bench run fails. The runs named as catching a fault are the
+must catch. Row 5's fault is caught by the crossing check instead, on a netlist
+synthesized from the patched RTL. The faults check applies each patch to a copy
+of the project and fails unless the named check fails. The runs named as catching a fault are the
 ones that failed when the whole bench was run on the patched RTL
 (``tb/run.sh``). Rows 7 to 10 concern the plan and the layout, so a run of the
 flow or of an own script covers them and no test does.
@@ -99,9 +100,11 @@ Findings
      - high
      - The fabric gate's enable is a ``clk_fab`` flop fed from the fabric
        side's own state. The sequencer drives only core gates.
-     - crossing check in the full sign-off runs f2 and f3 (pass, 6 of 6
-       items), ``test=core_reset`` (core reset alone while a complete packet
-       is being sent)
+     - ``fabric_gate_enable_domain.patch`` (gate enable taken from the
+       core's request), caught by the crossing check's synchronizer item on
+       the patched netlist; crossing check in the full sign-off runs f2 and
+       f3 (pass, 6 of 6 items), ``test=core_reset`` (core reset alone while a
+       complete packet is being sent)
    * - 6
      - An all-zero candidate. With strictly-greater insertion against empty
        entries of energy 0 no tuple enters, and the result looks fully

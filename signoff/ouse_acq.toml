@@ -140,3 +140,32 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/word_bin_order.patch"
 fails = "bench"
+
+# Each of these breaks a property that an RTL assertion states.
+[[fault]]
+patch = "tests/cases/faults/start_apart_from_job_done.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/tag_held_while_slot_full.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/beat_held.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/list_beat_source_held.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/offset_after_last_read.patch"
+fails = "bench"
+
+# Row 5. The crossings check needs no layout, so the patched RTL is synthesized and linked in place of the
+# final database. A synthesized netlist has no scan chains, so the shift mode's item fails on clean RTL too,
+# and the fault names the synchronizer item.
+[[fault]]
+patch = "tests/cases/faults/fabric_gate_enable_domain.patch"
+build = "bash tests/cases/faults/netlist.sh"
+fails = "crossings:synchroniser/u_result_cdc.u_core.req"
