@@ -17,8 +17,8 @@ model, RTL, constraints and flow are built to.
 Figures are marked by their source. *Kit* figures are read from the PDK's LEF
 and Liberty views (slow corner 1.08 V 125 C, fast corner 1.32 V, with the
 SRAMs' own slow and fast views). *Estimate* figures rest on the plan or on a
-hand calculation and will be replaced by the run named beside them. No figure
-in this document comes from a synthesis, placement or sign-off run yet.
+hand calculation and will be replaced by the run named beside them. A figure
+from a synthesis, layout or sign-off run names that run (see the run table).
 
 Units
 -----
@@ -770,7 +770,11 @@ SoC's drop on TopMetal2 comes on top and is the integrator's share. A hand
 estimate with about 30 mW in all (the SRAMs about 9 mW from the kit's access
 energies, the cells about 20 mW) gives 25 mA a rail and a drop of a few
 millivolts (estimate), so the grid is set by the SRAM connections and routing
-rather than by the limit. The full sign-off run measures it.
+rather than by the limit. The full sign-off run measures it with ideal
+supplies on every TopMetal1 strap. Our own feed check measures it again with
+sources only where the SoC's TopMetal2 straps cross ours, one TopVia2 cut at
+each crossing, at the kit's stock pitch of 75.6 um, and holds that to 3% too.
+The integration note gives the figures for coarser pitches.
 
 Timing budgets
 --------------
@@ -1160,3 +1164,10 @@ the rest.
    * - no unknown control output after reset
      - four-state simulation (Icarus)
      - full run
+   * - static drop at most 3% fed only at the SoC's TopMetal2 crossings
+     - feed script (``make check-feed-ir``) with the workload's power
+     - full run
+   * - hand-off views agree with each other, with the die and pin edges, with
+       the flat timing at each corner and with the sign-off slack
+     - view script (``make check-views``) on the hand-off package
+     - full run, ``make handoff``

@@ -8,8 +8,9 @@ ideal. Where sign-off ran, its figures are given; otherwise the flow's, with
 the sign-off-like parasitics of ``flow/parasitics.tcl`` from r4 on. Records
 of each run are in the files named in the last column.
 
-The RTL is frozen at commit d45777f (see the README). The signed-off layout
-is f3: run r11 with ECO rounds to eco3.
+The RTL logic is frozen at commit d45777f (see the README). The signed-off
+layout of release 1.0 is f6, the clean rebuild of commit 65d79aa; f3 was the
+signed-off layout before the port buffers were moved.
 
 .. list-table::
    :header-rows: 1
@@ -204,3 +205,33 @@ is f3: run r11 with ECO rounds to eco3.
      - 0
      - 661,817 cells
      - full_f3.rst (same figures as f3; record check 16 of 16)
+   * - t1
+     - 7074ee1 on f3's base
+     - ECO rounds with the port buffers moved to their pins, then the full sign-off: SIGNOFF PASS
+     - +0.221
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 661,811 cells
+     - release_1_0.rst
+   * - f5
+     - c105c56
+     - clean checkout, ``make signoff FLOW_CORES=8`` (87 min) and ``make handoff``: SIGNOFF PASS, own checks and view checks pass
+     - +0.221
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 661,811 cells
+     - release_1_0.rst
+   * - f6
+     - 65d79aa (release 1.0)
+     - clean checkout, ``make signoff FLOW_CORES=8``, ``make handoff``, ``signoff run --record``, then ``signoff run --release``: SIGNOFF PASS, nothing open
+     - +0.221
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 661,811 cells, 1,471,174 core
+     - release_1_0.rst, signoff.csv, f6_layout.png, f6_congestion.png
