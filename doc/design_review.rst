@@ -10,7 +10,8 @@ that could be shown with a failing case, its fix as it now stands in the
 specification, and the test or run that covers it.
 
 The bench runs named below pass on the RTL of the revision that the README
-names. The full sign-off run f3 in runs/ (SIGNOFF PASS) covers the rows that
+names. The full sign-off runs f3 and f6 in runs/ (SIGNOFF PASS, f6 the
+rebuild of release 1.0 with every planted fault caught) cover the rows that
 name sign-off checks; earlier runs are named where they decided a fix.
 
 Where the fault lives in the RTL, a patch in ``tests/cases/faults`` plants it

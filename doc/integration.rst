@@ -12,7 +12,7 @@ file's SHA-256, the commit and the flow variant, and checks them
 
 The figures below come from run f6, the rebuild of release 1.0 from a clean
 checkout (the README names its commit), unless a line names another run.
-Run f5, an earlier clean rebuild of the same flow and RTL, gave the same
+Run f5, an earlier clean rebuild of the same flow and logic, gave the same
 files.
 
 .. list-table::
@@ -345,7 +345,8 @@ What the views leave out or estimate
   sign-off timed, but for the date line. Setup at slow reaches zero at 20%
   more capacitance than nominal (f3). The kit's Magic-based rule files give
   2.6 times the capacitance, which a field solution of a minimum-pitch
-  Metal2 line does not support (``runs/release_1_0.rst``).
+  Metal2 line does not support (run record of release 1.0, section
+  Extraction rules).
 * No crosstalk analysis was run. Coupling capacitance is timed as grounded
   capacitance, and the rules give Metal1 no coupling at all.
 * No electromigration check was run on signal wires. The supply's largest
