@@ -738,6 +738,83 @@ Pins
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 20
 
+The correlator bank on the west and the fabric bridge on the east take their
+buses in bit order, so ``s_corr_tdata[31:0]`` and ``m_res_tdata[63:0]`` stand
+in index order with bit 0 at the south end. The pin script finds each bus's
+bits by port name and places the bus, then its stream's ``tlast``, ``tvalid``
+and ``tready``, then the edge's clock and reset, as one group in that order.
+The pin placer chooses where along the edge the group stands.
+
+Every pin is four tracks from its neighbour (1.68 um on Metal3). Global
+routing gives Metal3 half of its tracks, so a bus at two tracks, the pin
+placer's default, takes every Metal3 track where it meets the edge. In run d1
+the router then needed 94 extra rounds to clear its overflow, against 4 in
+f6.
+
+Spare cells
+~~~~~~~~~~~
+
+A fix after tape-out must be made in metal alone, so the layout carries
+clusters of spare cells with every input tied low and every output open. A
+late fix in this design is most likely a gate in a control path (a valid,
+ready or enable term), a register bit for a missed pipeline stage or a held
+flag, a 2:1 select, or an inversion or a buffer on a long net. Each cluster
+therefore holds the following cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_dfrbp_1``
+     - 2
+     - register bit with asynchronous reset, as every flop of the design
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - any two-input term, and with an inverter any AND or OR
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 2:1 select
+   * - ``sg13g2_inv_2``
+     - 2
+     - inversion, or a small buffer as a pair
+   * - ``sg13g2_buf_2``
+     - 1
+     - buffer on a long net
+   * - ``sg13g2_tielo``
+     - 3
+     - hold the 20 inputs low, eight at most each
+
+A cluster is two rows high and 27.84 um wide, 197.8 um\ :sup:`2`. The flops
+have their clock, data and reset tied low, so they are held in reset, add no
+sink to a clock tree and stay out of the scan chains. The clusters are placed
+after global placement and resizing, before the clock tree, so that no repair
+sees them. Each goes to the free spot of the core, clear of the macros and
+their halos, that brings the most flops within 130 um (Manhattan distance, on
+a 10 um grid) that no cluster reaches yet, until every flop is reached. The
+spare gates are set dont_touch and every spare cell is fixed in place. The
+flops are left without dont_touch, because a dont_touch flop stops the tree
+builder.
+
+The spare area must stay within 2% of the design's cell area, and every flop
+of the design should lie within about 150 um of a spare flop and of a spare
+gate, measured between cell centres on the final layout by
+``make check-spares``.
+
+Decoupling cells
+~~~~~~~~~~~~~~~~
+
+The clock gates near the roots start and stop most of the core's flops
+together, so the rows carry decoupling capacitance. Before detailed routing,
+decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) go into every row gap
+at least as wide as a ``sg13g2_decap_4`` (1.92 um), and ``sg13g2_fill_2`` and
+``sg13g2_fill_1`` complete each gap. Placed then, the decap's Metal1 is seen
+by the router. Plain fill cells go into the gaps that antenna repair and
+routing leave. Each ECO round takes the fill and decap out, places its cells,
+and puts the decap back before it routes. ``make check-decap`` counts the
+gaps without decap on the final layout.
+
 Power grid
 ----------
 

@@ -156,6 +156,24 @@ for bterm in block.getBTerms():
     if side[0] == "south":
         check(lx >= rows_east, f"pin {name} is not east of the correlation rows")
 
+# BUS ORDER
+# Each stream bus runs in index order from the south end of its edge, one pin pitch apart.
+for bus in ("s_corr_tdata", "m_res_tdata"):
+    bits = []
+    for bterm in block.getBTerms():
+        match = re.fullmatch(re.escape(bus) + r"\[(\d+)\]", bterm.getName())
+        if match and bterm.getBPins():
+            lx, ly, ux, uy = box(bterm.getBPins()[0])
+            bits.append((int(match.group(1)), (ly + uy) // 2))
+    if not bits:
+        failures.append(f"no placed pin of {bus}")
+        continue
+    bits.sort()
+    steps = {high[1] - low[1] for low, high in zip(bits, bits[1:])}
+    check(len(steps) == 1 and min(steps) > 0,
+          f"{bus} is not in index order at one pitch from the south (steps of {sorted(steps)[:4]} dbu)")
+    print(f"Pins: {bus}[{bits[-1][0]}:{bits[0][0]}] from {bits[0][1] / micron:.2f} to {bits[-1][1] / micron:.2f} um")
+
 # ROUTING LAYERS
 layer_name = {layer.getRoutingLevel(): layer.getName() for layer in tech.getLayers() if layer.getRoutingLevel()}
 check(layer_name.get(block.getMinRoutingLayer()) == "Metal2", f"lowest signal layer is {layer_name.get(block.getMinRoutingLayer())}")

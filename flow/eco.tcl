@@ -18,6 +18,12 @@ source $scripts/slack.tcl
 # STARTING POINT
 # Only new, resized and moved cells may be legalized, so every other placed cell is locked for legalization and its master
 # and location are kept to find the nets that the round touches.
+set decaps_before [dict create]
+foreach inst [$block getInsts] {
+  if {[string match DECAP_* [$inst getName]]} {
+    dict set decaps_before [list [[$inst getMaster] getName] {*}[$inst getLocation]] 1
+  }
+}
 remove_fillers
 source $scripts/pre_global_route.tcl
 set before [dict create]
@@ -73,12 +79,40 @@ foreach inst $locked {
 check_placement -verbose
 source $scripts/slack.tcl
 
+# DECAP
+# Decap goes back into the row gaps before routing (pre_detail_route.tcl). Where a decap stands that did not
+# before, the cells that abut it have their nets routed again, because their Metal1 pin access was drawn
+# without it.
+source $scripts/pre_detail_route.tcl
+set edges [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} continue
+  set box [$inst getBBox]
+  dict set edges "[$box yMin] [$box xMin]" [$inst getName]
+  dict set edges "[$box yMin] [$box xMax]" [$inst getName]
+}
+set new_decaps 0
+set neighbours [dict create]
+foreach inst [$block getInsts] {
+  if {![string match DECAP_* [$inst getName]]
+      || [dict exists $decaps_before [list [[$inst getMaster] getName] {*}[$inst getLocation]]]} continue
+  incr new_decaps
+  set box [$inst getBBox]
+  foreach x [list [$box xMin] [$box xMax]] {
+    if {[dict exists $edges "[$box yMin] $x"]} {
+      dict set neighbours [dict get $edges "[$box yMin] $x"] 1
+    }
+  }
+}
+puts "ECO: $new_decaps new decap cells, [dict size $neighbours] cells beside them"
+
 # TOUCHED NETS
-# A net whose cells changed, moved or are new loses its detailed wires, so that it is routed again.
+# A net whose cells changed, moved or are new, or abut a new decap, loses its detailed wires, so that it is
+# routed again.
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name]
+  if {[dict exists $before $name] && ![dict exists $neighbours $name]
       && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

@@ -19,13 +19,14 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_SCRIPTS)/floorplan.mk $(FLOW_SCRIPTS)/outline.tcl
   $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/tracks.tcl $(FLOW_SCRIPTS)/layers.tcl \
   $(wildcard $(FLOW_PROJECT)/constraints/*.sdc)
 FLOW_GLOBAL_PLACE_INPUTS = $(FLOW_SCRIPTS)/place.mk $(FLOW_SCRIPTS)/pins.tcl $(FLOW_SCRIPTS)/supplies.tcl
-FLOW_PLACE_INPUTS = $(FLOW_SCRIPTS)/place.mk $(FLOW_SCRIPTS)/supplies.tcl
+FLOW_PLACE_INPUTS = $(FLOW_SCRIPTS)/place.mk $(FLOW_SCRIPTS)/supplies.tcl $(FLOW_SCRIPTS)/spares.tcl
 FLOW_GLOBAL_PLACE_INPUTS += $(FLOW_SCRIPTS)/scan_stitch.tcl
 FLOW_CTS_INPUTS = $(FLOW_SCRIPTS)/cts.mk $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/parasitics.tcl $(FLOW_SCRIPTS)/post_cts.tcl \
-  $(FLOW_SCRIPTS)/clock_arrivals.tcl $(FLOW_SCRIPTS)/clock_report.tcl $(FLOW_SCRIPTS)/slack.tcl
+  $(FLOW_SCRIPTS)/clock_arrivals.tcl $(FLOW_SCRIPTS)/clock_report.tcl $(FLOW_SCRIPTS)/slack.tcl \
+  $(FLOW_SCRIPTS)/rebuffer_chains.tcl
 FLOW_GLOBAL_ROUTE_INPUTS = $(FLOW_SCRIPTS)/route.mk $(FLOW_SCRIPTS)/pre_global_route.tcl $(FLOW_SCRIPTS)/global_route.tcl \
   $(FLOW_SCRIPTS)/post_global_route.tcl
-FLOW_ROUTE_INPUTS = $(FLOW_SCRIPTS)/route.mk $(FLOW_SCRIPTS)/post_detail_route.tcl
+FLOW_ROUTE_INPUTS = $(FLOW_SCRIPTS)/route.mk $(FLOW_SCRIPTS)/pre_detail_route.tcl $(FLOW_SCRIPTS)/post_detail_route.tcl
 FLOW_FINISH_INPUTS = $(FLOW_SCRIPTS)/finish.mk
 FLOW_VIEWS_INPUTS = $(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/scan_chains.tcl
 
@@ -125,7 +126,7 @@ FLOW_ECO_ROUNDS ?= 3
 FLOW_VARIANTS = $(FLOW_WORK)/results/ihp-sg13g2/ouse_acq
 FLOW_FINAL = $(FLOW_VARIANTS)/eco$(FLOW_ECO_ROUNDS)
 ECO_EDITS ?= $(FLOW_SCRIPTS)/port_buffers.tcl
-FLOW_ECO_INPUTS = $(FLOW_SCRIPTS)/eco.tcl $(ECO_EDITS) $(FLOW_VIEWS_KEY_INPUTS)
+FLOW_ECO_INPUTS = $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/pre_detail_route.tcl $(ECO_EDITS) $(FLOW_VIEWS_KEY_INPUTS)
 # Arguments: round, source results folder, edits.
 define flow_eco_round
 	rm -rf $(FLOW_VARIANTS)/eco$(1) && mkdir -p $(FLOW_VARIANTS)/eco$(1) \

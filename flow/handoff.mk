@@ -11,7 +11,7 @@ HANDOFF_LOGS = $(subst /results/,/logs/,$(FLOW_FINAL))
 HANDOFF_MODES = func shift
 HANDOFF_COPIED = ouse_acq.gds ouse_acq.lef $(foreach corner,$(FLOW_VIEW_CORNERS),ouse_acq_$(corner).lib ouse_acq_$(corner).spef)
 HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(FLOW_VIEW_CORNERS),ouse_acq_$(mode)_$(corner).sdc))
-HANDOFF_FILES = $(HANDOFF_COPIED) ouse_acq.v ouse_acq_pg.v $(HANDOFF_SDC)
+HANDOFF_FILES = $(HANDOFF_COPIED) ouse_acq.v ouse_acq_pg.v ouse_acq_spares.txt $(HANDOFF_SDC)
 HANDOFF_RUN = cd $(FLOW_PROJECT) && $(ORFS) FLOW_VARIANT=$(HANDOFF_VARIANT) run HANDOFF_DIR=$(HANDOFF_DIR) \
   HANDOFF_WORK=$(HANDOFF_WORK)
 
@@ -25,6 +25,9 @@ handoff-package: eco
 	$(HANDOFF_RUN) RUN_SCRIPT=$(FLOW_SCRIPTS)/handoff_netlist.tcl RUN_LOG_NAME_STEM=handoff_netlist > /dev/null \
 	  || { tail -n 20 $(HANDOFF_LOGS)/handoff_netlist.log; exit 1; }
 	test -s $(HANDOFF_DIR)/ouse_acq.v && test -s $(HANDOFF_DIR)/ouse_acq_pg.v
+	$(HANDOFF_RUN) RUN_SCRIPT=$(FLOW_SCRIPTS)/spare_list.tcl RUN_LOG_NAME_STEM=spare_list > /dev/null \
+	  || { tail -n 20 $(HANDOFF_LOGS)/spare_list.log; exit 1; }
+	test -s $(HANDOFF_DIR)/ouse_acq_spares.txt
 	@status=0; \
 	for mode in $(HANDOFF_MODES); do \
 	  for corner in $(FLOW_VIEW_CORNERS); do \

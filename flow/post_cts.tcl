@@ -105,6 +105,7 @@ repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 400 -match_cell_fo
 repair_timing_helper
 repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
 repair_timing_helper -hold
+source $scripts/rebuffer_chains.tcl
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

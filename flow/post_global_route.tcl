@@ -11,6 +11,7 @@ estimate_parasitics -global_routing
 # -0.035 ns here, -0.243 ns at sign-off on the same paths), so setup is repaired here with a wider margin.
 set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_SLACK_MARGIN)
 repair_timing_helper
+source [file dirname [info script]]/rebuffer_chains.tcl
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_margins.rpt

@@ -12,9 +12,11 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 export GRT_SETUP_SLACK_MARGIN = 0.25
 
 # DETAILED ROUTE
+# Decap fills the row gaps before detailed routing (pre_detail_route.tcl), plain fill what routing leaves.
+export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_detail_route.tcl
 
 # FILL
-# Plain fill cells only, because the decap cells break Metal1 spacing next to some cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
