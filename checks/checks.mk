@@ -2,7 +2,7 @@ CHECKS_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 CHECKS_PROJECT := $(patsubst %/,%,$(dir $(CHECKS_DIR)))
 
 OWN_CHECKS = check-insertion-delay check-fanout check-floorplan check-idle-power check-scan-shift check-four-state \
-  check-views check-feed-ir
+  check-views check-feed-ir check-grid-em check-spares check-decap
 
 .PHONY: own-checks $(OWN_CHECKS) check-views-bad
 
@@ -115,3 +115,35 @@ check-feed-ir:
 	  CHECK_PITCH_UM=$(CHECK_FEED_PITCH_UM) CHECK_OFFSET_UM=$(CHECK_FEED_OFFSET_UM) \
 	  CHECK_LIMIT_PERCENT=$(CHECK_IR_LIMIT_PERCENT) CHECK_WORK=$(CHECK_WORK)/feed_ir \
 	  timeout $(CHECK_TIMEOUT) openroad -no_splash -exit -threads $(CHECK_THREADS) $(CHECKS_DIR)/feed_ir.tcl
+
+
+# SUPPLY GRID ELECTROMIGRATION
+# DC current of every supply segment and via against the technology LEF's average DC limits, with the feed
+# IR check's sources and workload. CHECK_CURRENT_SCALE scales the workload's power, and a tighter
+# CHECK_EM_LIMIT_PERCENT allows a smaller share of each limit.
+CHECK_CURRENT_SCALE ?= 1
+CHECK_EM_LIMIT_PERCENT ?= 100
+
+check-grid-em:
+	@mkdir -p $(CHECK_WORK)/grid_em
+	cd $(CHECKS_PROJECT) && CHECK_ODB=$(CHECK_FINAL_ODB) CHECK_POWER=$(CHECK_SIGNOFF_POWER) \
+	  CHECK_PITCH_UM=$(CHECK_FEED_PITCH_UM) CHECK_OFFSET_UM=$(CHECK_FEED_OFFSET_UM) \
+	  CHECK_CURRENT_SCALE=$(CHECK_CURRENT_SCALE) CHECK_EM_LIMIT_PERCENT=$(CHECK_EM_LIMIT_PERCENT) \
+	  CHECK_WORK=$(CHECK_WORK)/grid_em \
+	  timeout $(CHECK_TIMEOUT) openroad -no_splash -exit -threads $(CHECK_THREADS) $(CHECKS_DIR)/grid_em.tcl
+
+# SPARE CELLS
+# Spare area against the design's cells, and the reach from every flop of the design to the nearest spare flop
+# and spare gate, on the final layout.
+CHECK_SPARE_REACH_LIMIT_UM ?= 150
+CHECK_SPARE_AREA_LIMIT_PERCENT ?= 2
+check-spares:
+	cd $(CHECKS_PROJECT) && CHECK_ODB=$(CHECK_FINAL_ODB) CHECK_REACH_LIMIT_UM=$(CHECK_SPARE_REACH_LIMIT_UM) \
+	  CHECK_AREA_LIMIT_PERCENT=$(CHECK_SPARE_AREA_LIMIT_PERCENT) \
+	  timeout $(CHECK_TIMEOUT) openroad -no_splash -exit -threads $(CHECK_THREADS) $(CHECKS_DIR)/spares.tcl
+
+# DECAP
+# Every row gap as wide as the smallest decap holds decap, on the final layout.
+check-decap:
+	cd $(CHECKS_PROJECT) && CHECK_ODB=$(CHECK_FINAL_ODB) \
+	  timeout $(CHECK_TIMEOUT) openroad -no_splash -exit -threads $(CHECK_THREADS) $(CHECKS_DIR)/decap.tcl

@@ -36,6 +36,13 @@ def trace(module, through):
     if not flops:
         raise CheckError("the netlist has no scan flop")
 
+    # Spare flops stay out of the chains. They are told apart by a clock pin held by a tie cell, so a plain
+    # flop on a clock is still a problem.
+    def tied(bit):
+        return isinstance(bit, str) or cells.get(driver.get(bit, ("", ""))[0], {}).get("type", "").startswith("sg13g2_tie")
+    spares = [name for name in plain if tied(cells[name]["connections"]["CLK"][0])]
+    plain = [name for name in plain if name not in spares]
+
     def source(bit):
         """What drives a scan input: ('in', chain) or ('flop', name), and the inversions on the way."""
         inverted = False
@@ -92,7 +99,7 @@ def trace(module, through):
     unplaced = len(flops) - len(placed)
     if unplaced:
         problems.append(f"{unplaced} of {len(flops)} scan flops are on no chain from scan_in to scan_out")
-    return chains, problems, len(flops)
+    return chains, problems, len(flops), len(spares)
 
 
 def main():
@@ -100,8 +107,9 @@ def main():
 
     # CHAINS FROM THE NETLIST
     module = read_netlist(arguments.netlist, arguments.work, arguments.timeout)
-    chains, problems, flops = trace(module, pass_through_cells())
-    print(f"Scan: {flops} scan flops in {os.path.basename(arguments.netlist)}")
+    chains, problems, flops, spares = trace(module, pass_through_cells())
+    print(f"Scan: {flops} scan flops in {os.path.basename(arguments.netlist)}, and {spares} spare flops with their "
+          "clock tied off, which no chain takes")
     for chain, (order, inverted) in sorted(chains.items()):
         print(f"Scan: chain {chain}: {len(order)} flops from {order[0]} to {order[-1]}{', inverted' if inverted else ''}")
     if arguments.chain_order:

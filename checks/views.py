@@ -590,6 +590,54 @@ def check_edges(specification, lef_pins, size, macros):
                f"{band_top:.2f} um), south pins east of {rows_east:.2f} um")
 
 
+def check_order(lef_pins, size):
+    """Each bus on the west and east edges lies in index order from the south, at one pitch, with its edge's
+    other pins next to it."""
+    edges = {}
+    for name, pin in lef_pins.items():
+        if pin["use"] in ("POWER", "GROUND") or not pin["shapes"]:
+            continue
+        low_x = min(shape[1] for shape in pin["shapes"])
+        high_x = max(shape[3] for shape in pin["shapes"])
+        centre = (min(shape[2] for shape in pin["shapes"]) + max(shape[4] for shape in pin["shapes"])) / 2
+        edge = "west" if low_x <= 0 else "east" if high_x >= size[0] else None
+        if edge:
+            edges.setdefault(edge, []).append((name, centre))
+    problems = []
+    texts = []
+    for edge in ("west", "east"):
+        pins = edges.get(edge, [])
+        buses = {}
+        for name, centre in pins:
+            match = re.fullmatch(r"(\w+)\[(\d+)\]", name)
+            if match:
+                buses.setdefault(match.group(1), []).append((int(match.group(2)), centre))
+        if len(buses) != 1:
+            problems.append(f"{edge} edge has {len(buses)} buses, wanted one")
+            continue
+        (bus, bits), = buses.items()
+        bits.sort()
+        steps = [round(high[1] - low[1], 3) for low, high in zip(bits, bits[1:])]
+        if any(step <= 0 for step in steps):
+            index = next(bits[number + 1][0] for number, step in enumerate(steps) if step <= 0)
+            problems.append(f"{bus}[{index}] lies south of {bus}[{index - 1}]")
+        elif len(set(steps)) > 1:
+            problems.append(f"{bus} bits stand {min(steps):.3f} to {max(steps):.3f} um apart, not at one pitch")
+        low, high = bits[0][1], bits[-1][1]
+        others = [(name, centre) for name, centre in pins if not name.startswith(bus + "[")]
+        pitch = steps[0] if steps else 0
+        reach = pitch * (len(others) + 1) + 0.005
+        for name, centre in others:
+            if not (low - reach <= centre <= high + reach):
+                problems.append(f"{name} at y {centre:.2f} um, not next to {bus} ({low:.2f} to {high:.2f} um)")
+        texts.append(f"{bus}[{bits[-1][0]}:{bits[0][0]}] from the south at {pitch:.2f} um on the {edge} edge "
+                     f"({low:.2f} to {high:.2f} um), {len(others)} more pins next to it")
+    if problems:
+        report(False, "pin order", f"{len(problems)} problems, first: {'; '.join(problems[:4])}")
+    else:
+        report(True, "pin order", "; ".join(texts))
+
+
 def check_supplies(lef_pins):
     supplies = {name: pin for name, pin in lef_pins.items() if pin["use"] in ("POWER", "GROUND")}
     uses = {name: pin["use"] for name, pin in supplies.items()}
@@ -643,6 +691,52 @@ def check_gds(size):
            f"{sum(shapes.values())} shapes on layers {sorted(numbers)} (TopVia2 and TopMetal2 in the kit's layer "
            f"properties){' ' + str(shapes) if shapes else ''}; top cell {TOP} spans ({box.left:.3f} {box.bottom:.3f}) "
            f"to ({box.right:.3f} {box.top:.3f}) um within the outline")
+
+
+def check_power_cells():
+    """Every cell instance of the GDS whose kit subcircuit holds devices is an instance of the netlist with supply
+    pins, cell for cell, so that LVS at the chip matches the block's GDS."""
+    import klayout.db as database
+    cdl = os.path.join(PDK, "ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl")
+    if not os.path.isfile(cdl):
+        raise CheckError(f"no file {cdl}")
+    devices = {}
+    subcircuit = None
+    with open(cdl) as text:
+        for line in text:
+            match = re.match(r"\s*\.SUBCKT\s+(\S+)", line, re.I)
+            if match:
+                subcircuit = match.group(1)
+                devices[subcircuit] = 0
+            elif re.match(r"\s*\.ENDS", line, re.I):
+                subcircuit = None
+            elif subcircuit and re.match(r"\s*[MDCRQX]\S*\s", line, re.I):
+                devices[subcircuit] += 1
+    if len(devices) < 50:
+        raise CheckError(f"only {len(devices)} subcircuits in {cdl}")
+    layout = database.Layout()
+    layout.read(view(f"{TOP}.gds"))
+    # Via cells (VIA_*) hold wiring only; any other cell is a standard cell of the CDL or a macro.
+    placed = {}
+    for instance in layout.top_cell().each_inst():
+        name = instance.cell.name
+        if not name.startswith("VIA_"):
+            placed[name] = placed.get(name, 0) + instance.size()
+    listed = {}
+    with open(view(f"{TOP}_pg.v")) as text:
+        for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", text.read(), re.M):
+            if match.group(1) not in ("module", "input", "output", "inout", "wire", "assign"):
+                listed[match.group(1)] = listed.get(match.group(1), 0) + 1
+    empty = sorted(name for name in placed if devices.get(name, 1) == 0)
+    problems = [f"{name}: {placed.get(name, 0)} in the GDS, {listed.get(name, 0)} in {TOP}_pg.v"
+                for name in sorted(set(placed) | set(listed))
+                if name not in empty and placed.get(name, 0) != listed.get(name, 0)]
+    problems += [f"{name} is listed but holds no device" for name in empty if listed.get(name)]
+    counted = sum(count for name, count in placed.items() if name not in empty)
+    report(not problems, "power netlist cells",
+           f"{len(problems)} differences, first: {'; '.join(problems[:4])}" if problems else
+           f"{counted} cell instances with devices in the GDS, each in {TOP}_pg.v; left out: "
+           f"{sum(placed[name] for name in empty)} of {', '.join(empty) or 'no cell'}, which hold no device")
 
 
 # LIBERTY AGAINST FLAT TIMING
@@ -875,10 +969,12 @@ else:
     report(False, "ports", "cannot run without the specification, netlist, LEF and every Liberty corner")
 if netlist:
     check("power netlist", check_power_netlist, netlist)
+check("power netlist cells", check_power_cells)
 if lef and geometry:
     check("outline", check_outline, lef[0], geometry["die"])
     if specification:
         check("pin edges", check_edges, specification, lef[1], lef[0], geometry["macros"])
+    check("pin order", check_order, lef[1], lef[0])
 else:
     report(False, "outline", "cannot run without the LEF and the database")
 if lef:

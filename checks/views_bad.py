@@ -59,8 +59,22 @@ expected.append(("ports", "m_res_tdata"))
 replace(f"{TOP}.lef", r"(PIN s_corr_tvalid\n.*?RECT\s+)0 ([\d.]+) 0\.72 ([\d.]+)",
         lambda match: f"{match.group(1)}{width - 0.72:.2f} {match.group(2)} {width:.2f} {match.group(3)}", re.S)
 expected.append(("pin edges", "s_corr_tvalid on east"))
+# Two bits of the result bus swapped.
+with open(os.path.join(arguments.copy, f"{TOP}.lef")) as text:
+    content = text.read()
+content, count = re.subn(r"(PIN|END) m_res_tdata\[([34])\]\n",
+                         lambda match: f"{match.group(1)} m_res_tdata[{7 - int(match.group(2))}]\n", content)
+if count != 4:
+    fail(f"the fault cannot be made in {TOP}.lef: {count} PIN and END lines of m_res_tdata[3] and [4]")
+with open(os.path.join(arguments.copy, f"{TOP}.lef"), "w") as text:
+    text.write(content)
+expected.append(("pin order", "m_res_tdata[4] lies south of m_res_tdata[3]"))
 replace(f"{TOP}.lef", r"  OBS\n", "  OBS\n    LAYER TopMetal2 ;\n     RECT  100 100 110 110 ;\n")
 expected.append(("TopMetal2 in the LEF", "1 obstructions"))
+
+# A decap left out of the netlist with supply pins.
+replace(f"{TOP}_pg.v", r"\n\s*sg13g2_decap_4\s+\S+\s*\([^;]*;", "")
+expected.append(("power netlist cells", "sg13g2_decap_4"))
 
 # A strap on TopMetal2 (134/0 in the kit's layer properties).
 layout = database.Layout()
