@@ -18,12 +18,8 @@ source $scripts/slack.tcl
 # STARTING POINT
 # Only new, resized and moved cells may be legalized, so every other placed cell is locked for legalization and its master
 # and location are kept to find the nets that the round touches.
-set decaps_before [dict create]
-foreach inst [$block getInsts] {
-  if {[string match DECAP_* [$inst getName]]} {
-    dict set decaps_before [list [[$inst getMaster] getName] {*}[$inst getLocation]] 1
-  }
-}
+source $scripts/decap.tcl
+set decaps_before [decap_sites]
 remove_fillers
 source $scripts/pre_global_route.tcl
 set before [dict create]
@@ -80,31 +76,10 @@ check_placement -verbose
 source $scripts/slack.tcl
 
 # DECAP
-# Decap goes back into the row gaps before routing (pre_detail_route.tcl). Where a decap stands that did not
-# before, the cells that abut it have their nets routed again, because their Metal1 pin access was drawn
-# without it.
-source $scripts/pre_detail_route.tcl
-set edges [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isFiller]} continue
-  set box [$inst getBBox]
-  dict set edges "[$box yMin] [$box xMin]" [$inst getName]
-  dict set edges "[$box yMin] [$box xMax]" [$inst getName]
-}
-set new_decaps 0
-set neighbours [dict create]
-foreach inst [$block getInsts] {
-  if {![string match DECAP_* [$inst getName]]
-      || [dict exists $decaps_before [list [[$inst getMaster] getName] {*}[$inst getLocation]]]} continue
-  incr new_decaps
-  set box [$inst getBBox]
-  foreach x [list [$box xMin] [$box xMax]] {
-    if {[dict exists $edges "[$box yMin] $x"]} {
-      dict set neighbours [dict get $edges "[$box yMin] $x"] 1
-    }
-  }
-}
-puts "ECO: $new_decaps new decap cells, [dict size $neighbours] cells beside them"
+# Decap goes back into the row gaps before routing. The cells that abut a decap standing anew have their nets
+# routed again, because their pin access was drawn without it.
+place_decap
+set neighbours [beside_new_decap $decaps_before]
 
 # TOUCHED NETS
 # A net whose cells changed, moved or are new, or abut a new decap, loses its detailed wires, so that it is
@@ -131,14 +106,11 @@ puts "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental
 
 # ROUTING
-# Rerouted long nets can break the antenna rules again, so diodes and detailed routing are repeated.
+# Rerouted long nets can break the antenna rules again, so diodes and detailed routing are repeated
+# (post_detail_route.tcl, with these routing arguments).
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas -iterations 1 -ratio_margin 20
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-}
-
+set ::all_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+detailed_route {*}$::all_args
 source $scripts/post_detail_route.tcl
 
 # FILL

@@ -26,7 +26,8 @@ FLOW_CTS_INPUTS = $(FLOW_SCRIPTS)/cts.mk $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)
   $(FLOW_SCRIPTS)/rebuffer_chains.tcl
 FLOW_GLOBAL_ROUTE_INPUTS = $(FLOW_SCRIPTS)/route.mk $(FLOW_SCRIPTS)/pre_global_route.tcl $(FLOW_SCRIPTS)/global_route.tcl \
   $(FLOW_SCRIPTS)/post_global_route.tcl
-FLOW_ROUTE_INPUTS = $(FLOW_SCRIPTS)/route.mk $(FLOW_SCRIPTS)/pre_detail_route.tcl $(FLOW_SCRIPTS)/post_detail_route.tcl
+FLOW_ROUTE_INPUTS = $(FLOW_SCRIPTS)/route.mk $(FLOW_SCRIPTS)/decap.tcl $(FLOW_SCRIPTS)/pre_detail_route.tcl \
+  $(FLOW_SCRIPTS)/post_detail_route.tcl
 FLOW_FINISH_INPUTS = $(FLOW_SCRIPTS)/finish.mk
 FLOW_VIEWS_INPUTS = $(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/scan_chains.tcl
 
@@ -126,7 +127,7 @@ FLOW_ECO_ROUNDS ?= 3
 FLOW_VARIANTS = $(FLOW_WORK)/results/ihp-sg13g2/ouse_acq
 FLOW_FINAL = $(FLOW_VARIANTS)/eco$(FLOW_ECO_ROUNDS)
 ECO_EDITS ?= $(FLOW_SCRIPTS)/port_buffers.tcl
-FLOW_ECO_INPUTS = $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/pre_detail_route.tcl $(ECO_EDITS) $(FLOW_VIEWS_KEY_INPUTS)
+FLOW_ECO_INPUTS = $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/decap.tcl $(ECO_EDITS) $(FLOW_VIEWS_KEY_INPUTS)
 # Arguments: round, source results folder, edits.
 define flow_eco_round
 	rm -rf $(FLOW_VARIANTS)/eco$(1) && mkdir -p $(FLOW_VARIANTS)/eco$(1) \

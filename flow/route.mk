@@ -16,6 +16,7 @@ export GRT_SETUP_SLACK_MARGIN = 0.25
 export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_detail_route.tcl
 
 # FILL
