@@ -4,11 +4,22 @@
 # capacitance and drive do not depend on the routing inside. Legalization and routing follow in the round.
 set core [$block getCoreArea]
 set moved 0
+set diodes 0
 set farthest 0.0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-  set iterms [$net getITerms]
+  # A diode on the long port net is removed, since the net becomes short. The round's antenna repair adds
+  # one again where the new route needs it.
+  set iterms {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+      odb::dbInst_destroy [$iterm getInst]
+      incr diodes
+    } else {
+      lappend iterms $iterm
+    }
+  }
   if {[llength $iterms] != 1} {
     error "Port buffers: port [$bterm getName] has [llength $iterms] cell pins, not one buffer"
   }
@@ -30,4 +41,4 @@ foreach bterm [$block getBTerms] {
   $inst setPlacementStatus PLACED
   incr moved
 }
-puts [format "Port buffers: %d moved to their pins, farthest from %.1f um" $moved $farthest]
+puts [format "Port buffers: %d moved to their pins, farthest from %.1f um, %d diodes removed" $moved $farthest $diodes]
