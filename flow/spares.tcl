@@ -16,12 +16,30 @@ set bin_um 10.0
 # Flops are counted in square bins of the core, by the position that global placement gave them.
 set columns [expr {int(ceil(([$core xMax] - [$core xMin]) / ($bin_um * $dbu)))}]
 set rows [expr {int(ceil(([$core yMax] - [$core yMin]) / ($bin_um * $dbu)))}]
-set flops [dict create]
+# The flops that capture SRAM read data are counted where the clock tree stage will move them, 25 um
+# outside the macro beside each read-data pin (cts.tcl).
+set points {}
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
-  set box [$inst getBBox]
-  set column [expr {min($columns - 1, max(0, int((([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / ($bin_um * $dbu))))}]
-  set row [expr {min($rows - 1, max(0, int((([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / ($bin_um * $dbu))))}]
+  set master [$inst getMaster]
+  if {[string match sg13g2_*df* [$master getName]]} {
+    set box [$inst getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  } elseif {[$master isBlock]} {
+    set macro [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![string match {A_DOUT*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+      set box [$iterm getBBox]
+      set y [expr {[$box yMin] + [$box yMax] < [$macro yMin] + [$macro yMax]
+        ? [$macro yMin] - 27 * $dbu : [$macro yMax] + 27 * $dbu}]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] $y]
+    }
+  }
+}
+set flops [dict create]
+foreach point $points {
+  lassign $point x y
+  set column [expr {min($columns - 1, max(0, int(($x - [$core xMin]) / ($bin_um * $dbu))))}]
+  set row [expr {min($rows - 1, max(0, int(($y - [$core yMin]) / ($bin_um * $dbu))))}]
   dict incr flops "$column $row"
 }
 
