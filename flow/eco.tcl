@@ -114,7 +114,8 @@ detailed_route {*}$::all_args
 source $scripts/post_detail_route.tcl
 
 # FILL
-filler_placement $::env(FILL_CELLS)
+# The decap and narrow fill of the routing step hold every gap. A second filler_placement in the same
+# session does not see them and overlaps them (DPL-0033, run d2), so none is run.
 global_connect
 check_placement -verbose
 
