@@ -50,9 +50,11 @@ global_route
 global_route -start_incremental
 
 # EDITS
-# ECO_EDITS names a Tcl file with the round's changes. Without one the round repairs timing.
+# ECO_EDITS names Tcl files with the round's changes. Without them the round repairs timing.
 if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
-  source $::env(ECO_EDITS)
+  foreach edits $::env(ECO_EDITS) {
+    source $edits
+  }
 } else {
   repair_timing_helper
 }
