@@ -110,11 +110,13 @@ def power(activity, parasitics, spef_out, log):
                 groups[fields[0]] = [float(value) for value in fields[1:5]]
             except ValueError:
                 raise CheckError(f"unparsed power line '{line}' in {log}")
-    unannotated = re.search(r"^Found (\d+) unannotated drivers", output, re.M)
+    found = re.search(r"^Found (\d+) unannotated drivers", output, re.M)
+    unannotated = re.search(r"^UNANNOTATED ON NETS (\d+)", output, re.M)
     nets = re.search(r"^NETS (\d+)", output, re.M)
-    if not unannotated or not nets:
-        raise CheckError(f"no parasitic annotation report (see {log})")
-    # A few constant and unrouted nets have no parasitics; more than 2% means the parasitics were not read.
+    if not found or not unannotated or not nets or re.search(r"^UNPARSED ", output, re.M):
+        raise CheckError(f"no parasitic annotation report, or an unparsed line in it (see {log})")
+    # Drivers that join no net need no parasitics. A few constant and unrouted nets have none either; more
+    # than 2% means the parasitics were not read.
     if int(unannotated.group(1)) > 0.02 * int(nets.group(1)):
         raise CheckError(f"{unannotated.group(1)} of {nets.group(1)} nets have no parasitics (see {log})")
     annotated = re.search(r"^saif\s+(\d+)", output, re.M)

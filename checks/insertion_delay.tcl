@@ -58,12 +58,32 @@ if {$parasitics eq "extract"} {
   fail "no SPEF file $parasitics"
 }
 
-sta::with_output_to_variable annotation { report_parasitic_annotation }
+# Drivers whose output joins no net (the tree's dummy loads, unread SRAM outputs, spare cells) need no
+# parasitics, so only drivers on a net are counted.
+sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   fail "unparsed parasitic annotation report: $annotation"
 }
+set listed 0
+set unannotated 0
+foreach line [lrange [split [string trim $annotation] "\n"] 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    fail "unparsed line '$line' in the parasitic annotation report"
+  }
+  incr listed
+  if {[get_nets -quiet -of_objects $pin] ni {{} NULL}} {
+    incr unannotated
+  }
+}
+if {!$listed && ![regexp {Found 0 unannotated drivers} $annotation]} {
+  fail "no driver listed in the parasitic annotation report: $annotation"
+}
 # A few constant and unrouted nets have no parasitics; more than 2% means the parasitics were not read.
 set nets [llength [[ord::get_db_block] getNets]]
+puts "Insertion delay: $unannotated of $nets nets without parasitics, $listed drivers without parasitics in all"
 if {$unannotated > 0.02 * $nets} {
   fail "$unannotated of $nets nets have no parasitics"
 }

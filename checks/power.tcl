@@ -23,7 +23,22 @@ if {$parasitics eq "extract"} {
   read_spef $parasitics
 }
 
-report_parasitic_annotation
+# Drivers whose output joins no net (the tree's dummy loads, unread SRAM outputs, spare cells) need no
+# parasitics, so only drivers on a net are counted.
+sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+puts [lindex [split [string trim $annotation] "\n"] 0]
+set on_nets 0
+foreach line [lrange [split [string trim $annotation] "\n"] 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    puts "UNPARSED $line"
+  } elseif {[get_nets -quiet -of_objects $pin] ni {{} NULL}} {
+    incr on_nets
+  }
+}
+puts "UNANNOTATED ON NETS $on_nets"
 puts "NETS [llength [[ord::get_db_block] getNets]]"
 
 # ACTIVITY

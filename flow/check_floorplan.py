@@ -216,10 +216,16 @@ def source_port(net):
     return None
 
 
-registers = plain = loose = 0
+# Spare flops, told apart by a clock pin held by a tie cell, stay out of the chains.
+registers = plain = loose = spares = 0
 for inst in block.getInsts():
     master = inst.getMaster()
     if master.findMTerm("CLK") is None or master.findMTerm("D") is None:
+        continue
+    clock = inst.findITerm("CLK").getNet()
+    if clock is not None and any(iterm.isOutputSignal() and iterm.getInst().getMaster().getName().startswith("sg13g2_tie")
+                                 for iterm in clock.getITerms()):
+        spares += 1
         continue
     registers += 1
     enable = inst.findITerm("SCE")
@@ -231,7 +237,7 @@ gates = [inst for inst in block.getInsts() if inst.getMaster().getName() == "sg1
 check(registers > 0 and plain == 0, f"{plain} of {registers} registers are not scan flops")
 check(loose == 0, f"{loose} scan flops have their scan enable off scan_en")
 check(all(source_port(gate.findITerm("SCE").getNet()) == "scan_en" for gate in gates), "a clock gate's SCE is not on scan_en")
-print(f"Scan: {registers} scan flops, {len(gates)} clock gates, all enabled by scan_en")
+print(f"Scan: {registers} scan flops, {len(gates)} clock gates, all enabled by scan_en; {spares} spare flops with their clock tied off")
 def reaches_scan_input(net):
     """Whether a net reaches a flop's SCD pin, through port buffers and delay cells."""
     seen = set()
