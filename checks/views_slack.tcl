@@ -45,9 +45,23 @@ proc record {args} {
   puts $::output [join $args \t]
 }
 
-sta::with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+# Drivers whose output joins no net (the tree's dummy loads, unread SRAM outputs, spare cells) need no
+# parasitics, so only drivers on a net are counted.
+sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
   fail "unparsed parasitic annotation report: $annotation"
+}
+set unannotated 0
+foreach line [lrange [split [string trim $annotation] "\n"] 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    fail "unparsed line '$line' in the parasitic annotation report"
+  }
+  if {[get_nets -quiet -of_objects $pin] ni {{} NULL}} {
+    incr unannotated
+  }
 }
 record annotation $unannotated [llength [get_nets -hierarchical *]]
 
