@@ -10,10 +10,9 @@ signed-off layout into ``build/handoff``, with a manifest that gives each
 file's SHA-256, the commit and the flow variant, and checks them
 (section Checks of the views, below).
 
-The figures below come from run f6, the rebuild of release 1.0 from a clean
-checkout (the README names its commit), unless a line names another run.
-Run f5, an earlier clean rebuild of the same flow and logic, gave the same
-files.
+The figures below come from run f8, the signed-off layout of release 1.1
+(the README names its commit and how it was built), unless a line names
+another run.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +25,9 @@ files.
      - ``ouse_acq.lef``
    * - netlist, scan stitched
      - ``ouse_acq.v`` (no supply pins, for simulation and timing),
-       ``ouse_acq_pg.v`` (with ``VDD`` and ``VSS`` on every cell and SRAM,
-       for LVS)
+       ``ouse_acq_pg.v`` (with ``VDD`` and ``VSS``, for LVS)
+   * - spare cells
+     - ``ouse_acq_spares.txt``
    * - parasitics
      - ``ouse_acq_slow.spef``, ``ouse_acq_typ.spef``, ``ouse_acq_fast.spef``
    * - constraints by mode and corner
@@ -42,7 +42,7 @@ The macro
 ---------
 
 =================  ==============================================
-Item               Figure (f6)
+Item               Figure (f8)
 =================  ==============================================
 die                1467.84 x 1047.06 um (1.537 mm\ :sup:`2`)
 core               1436.16 x 1024.38 um (1.471 mm\ :sup:`2`)
@@ -50,7 +50,8 @@ die margin         15.84 um west and east, 11.34 um south, north
 SRAMs              four 256x32 in rows on the north and south
                    core edges in the west, two 64x64 facing each
                    other across the middle and east
-cells              37,291 placed, 661,811 um\ :sup:`2`
+cells              38,354 placed, 679,908 um\ :sup:`2`, without
+                   fill and decap
 =================  ==============================================
 
 The macro is delivered in R0. MX (flipped north to south) is allowed. It keeps
@@ -74,57 +75,48 @@ TopMetal1 (1.738 m of wire, 10.1 mm of it on TopMetal1). The LEF obstructs
 Metal1 to TopMetal1 over the die up to y = 1036.35 um. Nothing is drawn on
 TopMetal2, which is free for the SoC's straps and routing.
 
-The block contains no metal fill, and its rows hold plain fill cells and no
-decoupling cells. Its DRC at sign-off ran the kit's main and extra rules
-without the density rules. Chip-level fill must therefore cover the block's
-area, working on the merged GDS because the abstract's obstruction keeps a
-fill tool out, or the block's density must be checked at the chip.
+The block contains no metal fill. Every row gap at least 1.92 um wide holds
+decap (``sg13g2_decap_8`` and ``sg13g2_decap_4``), 27,090 cells and 312,336 um\ :sup:`2`, 86.6% of the row area that logic cells leave free, and
+the narrower gaps hold plain fill cells. Its DRC at sign-off ran the kit's
+main and extra rules without the density rules. Chip-level fill must
+therefore cover the block's area, working on the merged GDS because the
+abstract's obstruction keeps a fill tool out, or the block's density must be
+checked at the chip.
 
 Pins
 ----
 
 Every signal pin is a 0.72 um by 0.20 um rectangle at the die edge. The
-positions are pin centres read from the LEF (f6 views).
+positions are pin centres read from the LEF (f8 views). Each stream bus
+stands in index order with bit 0 at its south end, each pin 1.68 um (four
+Metal3 tracks) from the next, and its stream's control pins, clock and reset
+follow the bus's top bit at the same pitch, in the order of the table.
 
-=======  ========================  ======  ===================
+=======  ========================  ======  =====================
 Edge     Port                      Layer   Position (um)
-=======  ========================  ======  ===================
-west     ``s_corr_tdata[31:0]``    Metal3  y 159.18 to 503.58
-west     ``s_corr_tlast``          Metal3  y 414.54
-west     ``s_corr_tvalid``         Metal3  y 422.94
-west     ``s_corr_tready``         Metal3  y 448.14
-west     ``rst_core_n``            Metal3  y 454.86
-west     ``clk_core``              Metal3  y 896.70
-east     ``m_res_tdata[63:0]``     Metal3  y 155.82 to 452.34
-east     ``clk_fab``               Metal3  y 422.94
-east     ``m_res_tlast``           Metal3  y 427.98
-east     ``m_res_tready``          Metal3  y 428.82
-east     ``m_res_tvalid``          Metal3  y 429.66
-east     ``rst_fab_n``             Metal3  y 451.50
-south    ``scan_in[8:0]``          Metal2  x 909.60 to 1253.28
-south    ``scan_out[8:0]``         Metal2  x 911.52 to 1364.64
-south    ``test_mode``             Metal2  x 918.24
-south    ``scan_en``               Metal2  x 921.12
-=======  ========================  ======  ===================
+=======  ========================  ======  =====================
+west     ``s_corr_tdata[31:0]``    Metal3  y 312.48 to 364.56
+west     ``s_corr_tlast``          Metal3  y 366.24
+west     ``s_corr_tvalid``         Metal3  y 367.92
+west     ``s_corr_tready``         Metal3  y 369.60
+west     ``clk_core``              Metal3  y 371.28
+west     ``rst_core_n``            Metal3  y 372.96
+east     ``m_res_tdata[63:0]``     Metal3  y 277.20 to 383.04
+east     ``m_res_tlast``           Metal3  y 384.72
+east     ``m_res_tvalid``          Metal3  y 386.40
+east     ``m_res_tready``          Metal3  y 388.08
+east     ``clk_fab``               Metal3  y 389.76
+east     ``rst_fab_n``             Metal3  y 391.44
+south    ``scan_in[8:0]``          Metal2  x 910.08 to 1294.08
+south    ``scan_out[8:0]``         Metal2  x 913.92 to 1365.12
+south    ``test_mode``             Metal2  x 927.36
+south    ``scan_en``               Metal2  x 933.12
+=======  ========================  ======  =====================
 
-The pin placer put each pin within its edge range next to the register that
-it serves, so no bus is in index order. From the south end of each edge the
-bits read as follows (f6 views). The scan pins are listed by chain under Scan
-and test.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bus
-     - Bits from the south end
-   * - ``s_corr_tdata``
-     - 22, 20, 21, 19, 18, 17, 16, 0, 2, 3, 1, 4, 5, 14, 6, 9, 13, 7, 15, 8,
-       10, 12, 11, 26, 27, 25, 24, 29, 28, 30, 31, 23
-   * - ``m_res_tdata``
-     - 1, 23, 21, 29, 34, 22, 28, 17, 33, 52, 20, 27, 35, 31, 3, 51, 63, 24,
-       32, 36, 37, 30, 41, 53, 16, 18, 25, 38, 45, 26, 19, 39, 49, 46, 50, 40,
-       47, 48, 6, 44, 42, 43, 0, 2, 4, 5, 10, 9, 8, 7, 14, 11, 13, 15, 12, 62,
-       59, 58, 60, 55, 57, 61, 56, 54
+The west group may stand anywhere between the correlation rows and the east
+group anywhere beside the channel between the spectrum banks (277.1 to
+770.1 um), where the pin placer put them next to the logic that they serve.
+The scan pins are listed by chain under Scan and test.
 
 Every signal pin drives, or is driven by, exactly one cell, placed at the
 core edge beside the pin by the first ECO round: the cells lie 24 um
@@ -133,6 +125,45 @@ core edge beside the pin by the first ECO round: the cells lie 24 um
 ``m_res_tdata[62:54]`` are constant zero by the result format. ``scan_out``
 is driven by the last flop of each chain, so it toggles in functional mode.
 Every input, ``scan_in`` included, must be driven.
+
+Spare cells
+-----------
+
+The layout carries 60 clusters of spare cells for a change
+after tape-out in metal alone. Each holds two ``sg13g2_dfrbp_1``, two
+``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one ``sg13g2_mux2_1``, two
+``sg13g2_inv_2`` and one ``sg13g2_buf_2`` in two rows, with three
+``sg13g2_tielo`` that hold every input low. The flops are held in reset with
+their clock low, so they are on no clock tree and no scan chain. Every spare
+cell is fixed, and the spare gates are dont_touch.
+
+The 60 clusters hold 120 spare flops and 480 spare gates, 11,866
+um\ :sup:`2` or 1.78% of the block's cells. Every flop of the design lies
+within 134.2 um of a spare flop and 134.6 um of a spare gate (Manhattan
+distance between cell centres, ``make check-spares`` on f8).
+
+``ouse_acq_spares.txt`` in the package lists every spare cell with its cell,
+cluster, lower-left corner and orientation, written from the signed-off
+database by ``flow/spare_list.tcl``. Each cluster's tie nets are
+``spare_cNN_low0`` to ``spare_cNN_low2``.
+
+A metal-only change uses a spare as follows. The wire of the tie net is cut
+back from each spare pin to be used, on Metal2 where it leaves the pin. The
+new connections are routed on Metal2 to Metal5, reaching each spare pin
+through a Via1 on its Metal1 pin shape, so that no base layer and no Metal1
+changes. TopMetal1 carries the supply straps and is left alone. For a spare
+flop:
+
+* ``CLK`` joins a leaf net of the ``clk_core`` or ``clk_fab`` tree, from a
+  leaf buffer near the cluster that drives fewer than eight pins (the kit's
+  fanout limit), so that the flop's arrival stays within the skew of its
+  neighbours;
+* ``RESET_B`` joins the reset net of the neighbouring flops of the same
+  domain (``rst_core_n`` or ``rst_fab_n`` after its synchronizer), and ``D``
+  and ``Q`` join the fixed logic.
+
+An unused pin stays on its tie net. The changed nets must then be extracted
+and timed again in both modes, because a new flop adds a sink to a tree.
 
 Supply
 ------
@@ -158,21 +189,22 @@ every TopMetal1 strap that it crosses through TopVia2. One 0.9 um cut fills a
 than 5 um keeps 5 um to its neighbours over a parallel run of more than
 50 um (the kit's TM2.bR).
 
-The block draws 83.12 mW at the typical corner on the testbench's workload,
-about 69 mA on each rail at 1.2 V. The specification's 3% static drop (36 mV)
+The block draws 84.15 mW at the typical corner on the testbench's workload,
+about 70 mA on each rail at 1.2 V. The specification's 3% static drop (36 mV)
 on each rail is shared between the block and the SoC, because their drops
-add. Sign-off measured 0.150% on VDD and 0.152% on VSS inside the block, with
+add. Sign-off measured 0.276% on VDD and 0.145% on VSS inside the block, with
 ideal supplies along every TopMetal1 strap. Fed only where the SoC's straps
 cross, through one cut each, the drop is larger. The own check
 ``make check-feed-ir`` measures it with the sign-off workload's power of each
-instance. The stock pitch was measured on f6, the coarser ones on f3, whose
-power and grid are the same. "Worst" places the SoC's straps so that a gap of
+instance. The stock pitch was measured on f8 (the release 1.0 figures were
+0.237% and 0.216%), the coarser ones on f3 with release 1.0's cells, whose
+power and grid are nearly the same. "Worst" places the SoC's straps so that a gap of
 almost one pitch falls at the block's edge.
 
 =====================  ===============  ================  ================
 TopMetal2 pitch (um)   Strap placement  VDD               VSS
 =====================  ===============  ================  ================
-75.6 (stock, f6)       stock            2.84 mV, 0.237%   2.59 mV, 0.216%
+75.6 (stock, f8)       stock            4.38 mV, 0.365%   2.50 mV, 0.208%
 75.6                   worst            2.90 mV, 0.242%   2.59 mV, 0.216%
 302.4                  worst            6.98 mV, 0.582%   10.20 mV, 0.850%
 604.8                  worst            16.40 mV, 1.367%  19.90 mV, 1.658%
@@ -184,8 +216,75 @@ The drop stays within 3% at every pitch that crosses each of the block's
 straps at least once, which holds up to 1022.6 um (the strap span less one
 strap width). At coarse pitches the block takes nearly all of the 3%, so we
 ask for the stock pitch of 75.6 um, which leaves the SoC 2.76% of its own.
-The worst crossing then carries 0.48 mA, and 3.9 mA at the coarsest pitch.
+The worst crossing then carries 0.50 mA (f8), and 3.9 mA at the coarsest
+pitch (f3).
 The figures leave out the SoC's straps, the package and dynamic drop.
+
+The own check ``make check-grid-em`` compares the DC current of every supply
+shape and via with the average DC limits of the technology LEF, fed as the
+drop check feeds the grid. A via array shares its current evenly over its
+cuts, and every wire is judged at its drawn width. The current along a
+followpin is summed from its Via1 stacks and its cells, because the solver's
+own rail segments are not those of the metal. The LEF states no temperature.
+Its figures equal the limits of the kit's process specification (Maximum
+Current Densities) for 11 years at 105 C, and we apply them as given,
+without derating to the 125 C of the slow corner.
+
+.. list-table:: Worst supply shapes, stock TopMetal2 pitch (f7)
+   :header-rows: 1
+
+   * - Layer (shape)
+     - Limit
+     - Width or cuts
+     - VDD
+     - VSS
+   * - Metal1 (followpin)
+     - 1 mA/um
+     - 0.44 um
+     - 0.113 mA, 25.8%
+     - 0.103 mA, 23.5%
+   * - Via1 to Via4 (stack)
+     - 0.4 mA per cut
+     - 5 cuts
+     - 0.106 mA, 5.3%
+     - 0.091 mA, 4.5%
+   * - Metal4 (SRAM pin)
+     - 2 mA/um
+     - 2.81 um
+     - 0.035 mA, 0.6%
+     - 0.051 mA, 0.9%
+   * - Metal5 (SRAM strap)
+     - 2 mA/um
+     - 2.0 um
+     - 0.073 mA, 1.8%
+     - 0.036 mA, 0.9%
+   * - TopVia1
+     - 1.4 mA per cut
+     - 2 cuts
+     - 0.106 mA, 3.8%
+     - 0.091 mA, 3.2%
+   * - TopMetal1 (strap)
+     - 15 mA/um
+     - 2.2 um
+     - 0.549 mA, 1.7%
+     - 0.395 mA, 1.2%
+   * - TopVia2 (crossing)
+     - 10 mA per cut
+     - 1 cut
+     - 0.503 mA, 5.0%
+     - 0.429 mA, 4.3%
+   * - TopMetal2 (SoC strap)
+     - 16 mA/um
+     - 2.2 um
+     - 6.77 mA, 19.2%
+     - 6.74 mA, 19.1%
+
+The SoC strap's figure is the block's whole current on one 2.2 um strap fed
+from one end, and current for other blocks on the same strap comes on top.
+A coarser TopMetal2 pitch puts more of the block's current on each strap. At
+982.8 um one VDD strap fed from one end would carry 69.3 mA, 197% of its
+limit (f6), so such a pitch needs wider straps or a feed from both ends even
+though its drop is within 3%.
 
 Clocks
 ------
@@ -204,7 +303,7 @@ own result crossing, so the SoC needs no phase or frequency relation.
 The core clock's insertion delay must be at most 2.7 ns at the slow corner, to
 match the correlator bank. The ``clk_core`` tree has 4,728 sinks, the six
 SRAM clock pins included. Our insertion-delay check measured at most
-1.967 ns at the slow corner with 5% derates and an ``sg13g2_buf_8`` driving
+2.077 ns at the slow corner with 5% derates and an ``sg13g2_buf_8`` driving
 the pin. The Liberty files carry the tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on both clock pins, without derates and with an
 ideal edge at the pin, and our view check found them equal to the flat
@@ -213,28 +312,28 @@ timing:
 =========  ==========================  ==========================
 Corner     ``clk_core``, 4,728 pins    ``clk_fab``, 291 pins
 =========  ==========================  ==========================
-slow       1.590 ns (1.374 to 1.784)   1.039 ns (0.895 to 1.173)
-typical    1.046 ns (0.900 to 1.190)   0.678 ns (0.583 to 0.754)
-fast       0.738 ns (0.632 to 0.850)   0.473 ns (0.402 to 0.535)
+slow       1.570 ns (1.389 to 1.912)   1.502 ns (1.081 to 1.785)
+typical    1.027 ns (0.912 to 1.291)   0.948 ns (0.697 to 1.179)
+fast       0.723 ns (0.642 to 0.934)   0.633 ns (0.496 to 0.823)
 =========  ==========================  ==========================
 
 Each figure is the mean over the flops, with the range over every clock pin
 (SRAMs included) in parentheses.
 
-The 0.7 ns left to the bank's figure at slow can be balanced by the SoC ahead
+The 0.6 ns left to the bank's figure at slow can be balanced by the SoC ahead
 of the ``clk_core`` pin.
 
 The port budgets count from the mean clock arrival at the block's registers,
 not from the clock pin. Sign-off measured these means with the assumed pin
-drivers and kept every register on a port path within 0.18 ns (``clk_core``)
-and 0.14 ns (``clk_fab``) of them at the slow corner. The hand-off SDC of
+drivers and kept every register on a port path within 0.33 ns (``clk_core``)
+and 0.42 ns (``clk_fab``) of them at the slow corner (limit 0.5 ns). The hand-off SDC of
 each corner states them, with the port delays already added to them.
 
 ======================  ========  ========  ========
 Mean arrival            Slow      Typical   Fast
 ======================  ========  ========  ========
-``clk_core``            1.725 ns  1.117 ns  0.777 ns
-``clk_fab``             1.160 ns  0.746 ns  0.508 ns
+``clk_core``            1.687 ns  1.092 ns  0.757 ns
+``clk_fab``             1.593 ns  0.999 ns  0.661 ns
 ======================  ========  ========  ========
 
 =============================  ============  ===================================
@@ -291,20 +390,20 @@ Scan and test
 =====  ============  =====  =====================  =====================
 Chain  Clock         Flops  ``scan_in``, x (um)    ``scan_out``, x (um)
 =====  ============  =====  =====================  =====================
-0      ``clk_core``  590    920.16                 914.40
-1      ``clk_core``  590    909.60                 912.48
-2      ``clk_core``  590    915.36                 917.28
-3      ``clk_core``  591    910.56                 913.44
-4      ``clk_core``  590    919.20                 948.00
-5      ``clk_core``  590    968.16                 1086.24
-6      ``clk_core``  590    1092.96                1112.16
-7      ``clk_core``  591    1253.28                1364.64
-8      ``clk_fab``   291    916.32                 911.52
+0      ``clk_core``  590    931.20                 919.68
+1      ``clk_core``  590    910.08                 915.84
+2      ``clk_core``  590    921.60                 925.44
+3      ``clk_core``  591    912.00                 917.76
+4      ``clk_core``  590    929.28                 948.48
+5      ``clk_core``  590    967.68                 1086.72
+6      ``clk_core``  590    1092.48                1113.60
+7      ``clk_core``  591    1294.08                1365.12
+8      ``clk_fab``   291    923.52                 913.92
 =====  ============  =====  =====================  =====================
 
 The chains hold all 5,013 flops of the block, none inverted and none mixing
-clocks (chain list of f6, which gives each chain's flop order, and pin
-positions from the f6 LEF). A shift runs as follows:
+clocks (chain list of f8, which gives each chain's flop order, and pin
+positions from the f8 LEF). The 120 spare flops are on no chain. A shift runs as follows:
 
 * ``test_mode`` is 1, which bypasses the reset synchronizers, so the reset
   pins reach the flops directly and must be held high.
@@ -316,7 +415,7 @@ positions from the f6 LEF). A shift runs as follows:
 
 Our scan shift simulation (zero delay, both clocks from one source) on the
 final netlist sees every chain's pattern arrive after exactly the chain's
-length (f6). In functional mode
+length (f8). In functional mode
 ``scan_en`` and ``test_mode`` must be 0. Only these two modes were timed, so
 capture (``scan_en`` 0, ``test_mode`` 1) was not. No test patterns were
 generated and no fault coverage was measured.
@@ -349,9 +448,16 @@ What the views leave out or estimate
   Extraction rules).
 * No crosstalk analysis was run. Coupling capacitance is timed as grounded
   capacitance, and the rules give Metal1 no coupling at all.
-* No electromigration check was run on signal wires. The supply's largest
-  TopVia2 current is given under Supply.
+* No electromigration check was run on signal wires. The supply grid's DC
+  current density is checked by ``make check-grid-em`` (see Supply), without
+  temperature derating and at the typical corner's workload power.
 * The block contains no metal fill, and its DRC did not check density.
+* The netlist with supply pins lists every cell that has devices in the GDS:
+  logic, tie, antenna diode and decap cells and the SRAMs. It leaves out only
+  ``sg13g2_fill_1``, ``sg13g2_fill_2``, ``sg13g2_fill_4`` and
+  ``sg13g2_fill_8``, whose subcircuits in the kit's CDL hold no device. The
+  netlist without supply pins also leaves out the decap, which has no signal
+  pin.
 * The Liberty models are characterized from the functional constraints
   without their drivers and loads, so the SoC's own apply. They model the
   functional mode only (``scan_en`` and ``test_mode`` have no arcs), and each
@@ -363,19 +469,23 @@ What the views leave out or estimate
 Checks of the views
 -------------------
 
-``make handoff`` ends with our view check (``make check-views``), which on f6
-passed all 28 items:
+``make handoff`` ends with our view check (``make check-views``), which on f8
+passed all 30 items:
 
 * The LEF, each Liberty file and both netlists give the same 16 ports
   (126 bits) with the same directions and widths. The LEF's size equals the
   die, every pin lies on its edge, ``VDD`` and ``VSS`` are TopMetal1 pins,
   and neither the LEF nor the GDS has a shape on TopMetal2.
+* Each bus on the west and east edges lies in index order from the south at
+  one pitch, with its edge's other pins next to it.
+* Every cell instance of the GDS whose subcircuit in the kit's CDL holds a
+  device is in ``ouse_acq_pg.v``, cell for cell.
 * Each Liberty file agrees with the flat timing of the netlist and that
   corner's SPEF under the same constraints: 178 setup and hold and 134
   clock-to-output figures, each within 0.01 ps (tolerance 1% or 5 ps).
 * The hand-off netlist, SPEF and SDC, read in plain OpenSTA, give the
   sign-off's worst setup and hold slack in each mode and corner within
-  0.1 ps (func at slow: setup +0.2209 ns, the sign-off's figure).
+  0.1 ps (func at slow: setup +0.1169 ns, the sign-off's figure).
 
 Each hand-off SDC was also timed against the sign-off SDC on the same
 layout, 250 figures for each mode and corner, within 0.05 ps.
@@ -383,23 +493,24 @@ layout, 250 figures for each mode and corner, within 0.05 ps.
 Sign-off status
 ---------------
 
-Release 1.0 is signed off on run f6, the rebuild of its commit from a clean
-checkout. ``make signoff`` gave ``SIGNOFF PASS ouse_acq: 31 passed``, in both
-modes at the slow, typical and fast corners, with all 18 planted faults
-caught, and every own check passed. ``signoff run --release`` on the same
-layout gave ``SIGNOFF PASS ouse_acq: 31 passed``, with nothing open.
+Release 1.1 is signed off on run f8 (the README gives its commit and how it
+was built). ``signoff run --record`` gave ``SIGNOFF PASS ouse_acq: 30
+passed``, in both modes at the slow, typical and fast corners, with all 18
+planted faults caught, and every own check passed. ``signoff run --release``
+on the same layout gave ``SIGNOFF PASS ouse_acq: 31 passed``, with nothing open.
 
 ============================  ==========================================================
-Check (f6)                    Figure
+Check (f8)                    Figure
 ============================  ==========================================================
-setup, func                   +0.221 ns at slow, +1.971 ns at typical, +2.711 ns at fast
+setup, func                   +0.117 ns at slow, +1.827 ns at typical, +2.618 ns at fast
 hold, func                    +0.100 ns at fast
-shift                         setup +27.7 ns, hold +0.100 ns
-clock pin slew                144.3 ps at typical (limit 150 ps)
-static IR drop                0.150% VDD, 0.152% VSS (limit 3%), ideal supplies
-power on the workload         83.12 mW at typical
-DRC, LVS, antennas, routing   no marker, no violation
-insertion delay (own check)   1.967 ns at most (limit 2.7 ns)
+shift                         setup +27.6 ns, hold +0.100 ns
+clock pin slew                76.6 ps at typical (limit 150 ps)
+static IR drop                0.276% VDD, 0.145% VSS (limit 3%), ideal supplies
+power on the workload         84.15 mW at typical
+DRC, LVS, antennas, routing   no marker, no violation, decap and spares in
+insertion delay (own check)   2.077 ns at most (limit 2.7 ns)
 ============================  ==========================================================
 
 The hold reserve at fast is thin, the repair's 0.1 ns margin and no more.
+Release 1.0 (run f6) remains buildable from its own commit.

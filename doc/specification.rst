@@ -743,7 +743,10 @@ buses in bit order, so ``s_corr_tdata[31:0]`` and ``m_res_tdata[63:0]`` stand
 in index order with bit 0 at the south end. The pin script finds each bus's
 bits by port name and places the bus, then its stream's ``tlast``, ``tvalid``
 and ``tready``, then the edge's clock and reset, as one group in that order.
-The pin placer chooses where along the edge the group stands.
+The pin placer chooses where along the edge the group stands, and the east
+group must face the channel between the spectrum banks. With the group
+beside bank B's east end in run d1, every result net turned round the bank
+there, where the routing tiles have the least room.
 
 Every pin is four tracks from its neighbour (1.68 um on Metal3). Global
 routing gives Metal3 half of its tracks, so a bus at two tracks, the pin
@@ -1103,7 +1106,11 @@ Each input port drives one buffer at its pin, and each output is driven by a
 buffer at its pin. Placement leaves these buffers where timing pulls them, up
 to 395 um inside the block in run f3, so the first ECO round moves every one
 that lies more than 10 um from the core edge beside its pin back to that edge
-(``flow/port_buffers.tcl``). No cell drives more than eight loads (the kit's Liberty
+(``flow/port_buffers.tcl``). The same round moves each register clock pin that the tree
+builder hung on a branch net more than 100 um from the branch's buffer to
+the nearest leaf net of that branch with room within 50 um
+(``flow/clock_sinks.tcl``), because such a pin sees the slew of the whole
+branch (290 ps at typical in run f7, against the 150 ps limit). No cell drives more than eight loads (the kit's Liberty
 limit), clock trees included. ``A_DOUT`` may drive up to 64 fF (kit) and drives
 one flop at the pin.
 
@@ -1216,8 +1223,8 @@ the rest.
    * - Target
      - Check
      - When
-   * - outline 1.4:1, starting utilization 53%, pin edges, macro orientation,
-       channels, routing layers, scan chains
+   * - outline 1.4:1, starting utilization 53%, pin edges, bus order, macro
+       orientation, channels, routing layers, scan chains
      - floorplan and scan script on the placed design and the flow settings
      - every landing
    * - region density at most 70% (placed estimate)
@@ -1244,7 +1251,19 @@ the rest.
    * - static drop at most 3% fed only at the SoC's TopMetal2 crossings
      - feed script (``make check-feed-ir``) with the workload's power
      - full run
-   * - hand-off views agree with each other, with the die and pin edges, with
-       the flat timing at each corner and with the sign-off slack
+   * - supply-grid DC current density within the technology LEF's limits,
+       fed at the SoC's TopMetal2 crossings
+     - grid EM script (``make check-grid-em``) with the workload's power
+     - full run
+   * - spare area at most 2% of the cells, every flop within about 150 um of a
+       spare flop and a spare gate, spare inputs tied and outputs open
+     - spare script (``make check-spares``) on the final layout
+     - full run
+   * - decap in every row gap at least as wide as ``sg13g2_decap_4``
+     - decap script (``make check-decap``) on the final layout
+     - full run
+   * - hand-off views agree with each other, with the die, pin edges and bus
+       order, with the GDS cell for cell (netlist with supply pins), with the
+       flat timing at each corner and with the sign-off slack
      - view script (``make check-views``) on the hand-off package
      - full run, ``make handoff``

@@ -10,7 +10,8 @@ of each run are in the files named in the last column.
 
 The RTL logic is frozen at commit d45777f (see the README). The signed-off
 layout of release 1.0 is f6, the clean rebuild of commit 65d79aa; f3 was the
-signed-off layout before the port buffers were moved.
+signed-off layout before the port buffers were moved. The signed-off layout
+of release 1.1 is f8 (``release_1_1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -235,3 +236,53 @@ signed-off layout before the port buffers were moved.
      - 0
      - 661,811 cells, 1,471,174 core
      - release_1_0.rst, signoff.csv, f6_layout.png, f6_congestion.png
+   * - d1
+     - d59a9e8
+     - buses in bit order at two tracks, spares, decap; stopped in the repair after global routing
+     - -0.027 after the tree
+     - -0.077
+     - +0.100
+     - 0 after 94 extra rounds
+     -
+     -
+     - release_1_1.rst
+   * - d2
+     - d59a9e8 to 5c9aee1
+     - pins at four tracks facing the bank channel; antenna repair among decap, then the first ECO round stopped on a diode on a port net
+     - +0.142 routed
+     - 0
+     - +0.050
+     - 0 after 7 extra rounds
+     - 0 (router)
+     -
+     - release_1_1.rst
+   * - d3
+     - 3406279 to c0c9cb3
+     - spares counting the SRAM read capture flops; base flow and first ECO round, stopped for f7
+     - +0.111 routed
+     - 0
+     - +0.034
+     - 0 after 52 extra rounds
+     - 0 (router)
+     -
+     - release_1_1.rst
+   * - f7
+     - c0c9cb3
+     - clean checkout, ``make signoff FLOW_CORES=8``: SIGNOFF FAIL on clocks (one clock pin at 290 ps) and record
+     - +0.101
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 679,910 cells
+     - release_1_1.rst
+   * - f8
+     - 676b4b1 (flow), 922ad20 (record), c67db09 (checks; release 1.1)
+     - f7's base flow (same inputs), new ECO rounds, ``make handoff-package``, ``signoff run --record``, own checks, ``signoff run --release``, ``make handoff``
+     - +0.117
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 679,908 cells, 1,471,174 core
+     - release_1_1.rst, signoff.csv, f8_layout.png, f8_congestion.png

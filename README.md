@@ -8,47 +8,55 @@ window under all eight data-sign patterns, and returns the four strongest
 (offset, edge, bin, pattern, energy) tuples on a 64-bit stream on the fabric
 clock. It is one flat IHP SG13G2 block at 143.22 MHz with six SRAM macros.
 
-![Routed layout, run f6](doc/layout.png)
+![Routed layout, run f8](doc/layout.png)
 
-**Release 1.0 is commit 65d79aa.** The picture is the routed layout of run
-f6, the rebuild of that commit from a clean checkout, drawn by
-`flow/picture.tcl`; its routing congestion map is `runs/f6_congestion.png`.
-The block is **signed off**: on f6, `make signoff` gave `SIGNOFF PASS` and
-every own check passed, `make handoff` built and checked the hand-off
-package, and `signoff run --release` gave `SIGNOFF PASS` (`runs/release_1_0.rst`).
-Later commits change only documents and run records.
+**Release 1.1 is commit c67db09.** It adds to release 1.0 the stream
+buses in bit order, clusters of spare cells, decap in every row gap and an
+own check of the supply grid's current density, with the RTL, constraints
+and outline unchanged. The picture is the routed layout of run f8, drawn
+by `flow/picture.tcl`; its routing congestion map is `runs/f8_congestion.png`.
+The block is **signed off** on f8: `signoff run --record` gave `SIGNOFF PASS`,
+every own check passed, the view checks passed on the hand-off package, and
+`signoff run --release` gave `SIGNOFF PASS ouse_acq: 31 passed` with nothing open (`runs/release_1_1.rst`). How f8
+was built is set out under What is closed and what is open.
+
+**Release 1.0 is commit 65d79aa** (run f6, `runs/release_1_0.rst`), which
+still builds from its own commit.
 
 ## Targets and results
 
-Every figure below comes from run f6 unless the last column says otherwise:
-commit 65d79aa from a clean checkout, synthesis to GDS, three ECO rounds (the
-first moves the port buffers to their pins), sign-off and the own checks.
+Every figure below comes from run f8 unless the last column says otherwise:
+synthesis to GDS, three ECO rounds (the first moves the port buffers to
+their pins and two clock pins to leaf nets), sign-off and the own checks.
 Runs are described in `runs/`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 6.982 ns, setup uncertainty 0.21 ns | setup slack +0.221 ns | f6 (sign-off) |
-| Fabric clock | 10.0 ns, setup uncertainty 0.3 ns | met (worst setup over both clocks +0.221 ns) | f6 (sign-off) |
-| Hold, fast corner | 0.05 ns uncertainty | +0.100 ns | f6 (sign-off) |
-| Scan shift mode | 25 MHz, a quarter of the period each way at the ports | setup +27.7 ns, hold +0.100 ns | f6 (sign-off) |
-| Throughput | at most 21,700 cycles a candidate | 21,498 cycles (`bench_candidate_cycles`) | f6 (sign-off goals) |
+| Core clock, slow corner with OCV | 6.982 ns, setup uncertainty 0.21 ns | setup slack +0.117 ns (f6: +0.221) | f8 (sign-off) |
+| Fabric clock | 10.0 ns, setup uncertainty 0.3 ns | met (worst setup over both clocks +0.117 ns) | f8 (sign-off) |
+| Hold, fast corner | 0.05 ns uncertainty | +0.100 ns | f8 (sign-off) |
+| Scan shift mode | 25 MHz, a quarter of the period each way at the ports | setup +27.6 ns, hold +0.100 ns | f8 (sign-off) |
+| Throughput | at most 21,700 cycles a candidate | 21,498 cycles (`bench_candidate_cycles`) | f8 (sign-off goals) |
 | Latency, last spectrum read to list | at most 18 cycles, fixed | 16 (bin k) and 17 (bin k+16), RTL assertion | bench, every run |
-| Outline | 1.4:1 at 53% starting utilization; die at most 1,540,000 um2 | 1436.16 x 1024.38 um core, 1.402, 53.1%; die 1,536,917 um2 | f6 (own floorplan check, sign-off goals) |
-| Placed cells | about 31,000 (estimate) | 37,291 placed; 38,785 synthesized cells counted by sign-off (62,000 allowed); 661,811 um2 of cells | f6 |
-| Pin edges | stream and clocks west and east, scan south | held by `flow/check_floorplan.py` and the view check | f6, CI |
-| Port buffers | one cell at each signal pin | every port's cell within 60 um of its pin (median 24 um) | f6 (same layout as f5, measured there) |
-| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | 0 wire above TopMetal1; no TopMetal2 shape in the LEF or GDS | f6 (sign-off routing, view check) |
-| Static IR drop | 3% per rail | 0.152% VSS, 0.150% VDD with ideal supplies on TopMetal1; 0.216% VSS, 0.237% VDD fed at the kit's stock TopMetal2 crossings | f6 (sign-off, own feed check) |
-| Clock pin slew | 150 ps at typical | 144.3 ps | f6 (sign-off) |
-| Core clock insertion delay | at most 2.7 ns | at most 1.967 ns at slow with derates | f6 (own check) |
-| Register fanout | at most 24 loads after placement | largest 24 | f6 placement (own check) |
-| Idle power | at most 15% of the workload | 10.1% (7.992 of 78.887 mW, typical) | f6 (own check) |
-| Power on the workload | (recorded) | 83.12 mW at typical | f6 (sign-off) |
-| DRC, LVS, antennas | clean | clean | f6 (sign-off) |
-| Coverage | 90% of lines and branches | lines 99.27%, branches 98.39% | f6 (sign-off) |
-| Mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 15 of 20 (28 and 19 in the `--seed 2` draw) | f6 (sign-off); seed 2 on the same RTL and bench |
-| Planted faults | each caught | 18 of 18 (design review rows, assertions, crossing) | f6 (sign-off faults) |
-| Hand-off views | consistent, timing within 1% or 5 ps of flat | 28 of 28 view checks pass | f6 (`make handoff`) |
+| Outline | 1.4:1 at 53% starting utilization; die at most 1,540,000 um2 | 1436.16 x 1024.38 um core, 1.402, 53.1%; die 1,536,917 um2 | f8 (own floorplan check, sign-off goals) |
+| Placed cells | about 31,000 (estimate) | 38,354 placed (780 of them spares), without fill and decap; 38,785 synthesized cells counted by sign-off (62,000 allowed); 679,908 um2 of cells | f8 |
+| Pin edges and bus order | stream and clocks west and east, scan south; buses in bit order | `s_corr_tdata[31:0]` and `m_res_tdata[63:0]` in index order from the south at 1.68 um, control pins, clock and reset next to them | f8 (own floorplan check, view check), CI |
+| Port buffers | one cell at each signal pin | every port's cell moved to the core edge beside its pin by the first ECO round | f8 |
+| Spare cells | at most 2% of the cell area; every flop within about 150 um of a spare flop and gate | 60 clusters, 1.78%; 134.2 um to a spare flop, 134.6 um to a spare gate | f8 (own spare check) |
+| Decap | in every row gap of a `sg13g2_decap_4` or wider | 27,090 cells, 312,336 um2 (86.6% of the free row area), 0 of 11,259 gaps without | f8 (own decap check) |
+| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | 0 wire above TopMetal1; no TopMetal2 shape in the LEF or GDS | f8 (sign-off routing, view check) |
+| Static IR drop | 3% per rail | 0.145% VSS, 0.276% VDD with ideal supplies on TopMetal1; 0.208% VSS, 0.365% VDD fed at the kit's stock TopMetal2 crossings | f8 (sign-off, own feed check) |
+| Supply-grid EM | DC limits of the technology LEF | worst shape 25.8% of its limit (a VDD followpin); the SoC's TopMetal2 strap 19.2% | f8 (own grid EM check) |
+| Clock pin slew | 150 ps at typical | 76.6 ps | f8 (sign-off) |
+| Core clock insertion delay | at most 2.7 ns | at most 2.077 ns at slow with derates | f8 (own check) |
+| Register fanout | at most 24 loads after placement | largest 24 | f8 placement (own check) |
+| Idle power | at most 15% of the workload | 10.3% (8.226 of 79.916 mW, typical) | f8 (own check) |
+| Power on the workload | (recorded) | 84.15 mW at typical | f8 (sign-off) |
+| DRC, LVS, antennas | clean | clean, decap and spares in | f8 (sign-off) |
+| Coverage | 90% of lines and branches | lines 99.27%, branches 98.39% | f8 (sign-off) |
+| Mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 15 of 20 (28 and 19 in the `--seed 2` draw, on release 1.0) | f8 (sign-off) |
+| Planted faults | each caught | 18 of 18 (design review rows, assertions, crossing) | f8 (sign-off faults) |
+| Hand-off views | consistent, timing within 1% or 5 ps of flat | 30 of 30 view checks pass, bus order and GDS-to-netlist cells among them | f8 (`make check-views`) |
 
 ## RTL freeze
 
@@ -62,7 +70,7 @@ failing test, named in its commit. Coverage runs in CI (`make function`).
 
 ## What is closed and what is open
 
-Closed, at release 1.0 (commit 65d79aa, run f6):
+Closed, at release 1.1 (c67db09, run f8):
 
 - The specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the review table (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`).
 - The bit-exact model (`model/`) and the cases it generates (`tests/cases/`).
@@ -70,18 +78,25 @@ Closed, at release 1.0 (commit 65d79aa, run f6):
 - The top-level bench (`tb/`): 12 runs, passing on the RTL, on the synthesized and on the final netlist (sign-off gatesim, from three random starts and from all ones). Surviving mutants are each explained in `tb/README.rst`, and the design properties behind those explanations are RTL assertions.
 - Every RTL row of the review table has a planted fault (`tests/cases/faults/`) that sign-off's faults check requires to be caught; rows 7 to 10 concern the plan and layout and are covered by runs.
 - Constraints by mode (`constraints/`), the flow to GDS with three scripted ECO rounds (`flow/`), the own checks (`checks/`).
-- The hand-off package (`make handoff`): GDS, LEF, netlists with and without supply pins, Liberty and SPEF at slow, typical and fast, an SDC of plain numbers for each mode and corner, and a SHA-256 manifest, with our view checks passing.
-- The full sign-off of run f6 and the release bars: `SIGNOFF PASS`, figures recorded in `runs/signoff.csv` by a `signoff run --record` on f6, against which the release bars passed. `signoff/pending` is empty and has been removed.
-- The rebuild from a clean checkout is repeatable: runs f5 (commit c105c56) and f6 (65d79aa) gave the same layout, and the trial t1 on the signed-off base reached the same ECO results.
+- The stream buses in bit order on their edges, spare cell clusters, decap in every row gap, and the supply grid's DC current density checked against the technology LEF (`runs/release_1_1.rst`).
+- The 297 drivers without parasitics of release 1.0 are explained: the tree's dummy loads and unread SRAM outputs, none of which joins a net (`runs/release_1_1.rst`).
+- The hand-off package (`make handoff`): GDS, LEF, netlists with and without supply pins (the latter with every cell that has devices, decap included), Liberty and SPEF at slow, typical and fast, an SDC of plain numbers for each mode and corner, the spare cell list and a SHA-256 manifest, with our view checks passing.
+- The sign-off of run f8 and the release bars, below.
+
+How f8 was built. Run f7, a clean checkout of c0c9cb3 with an empty build folder and `make signoff FLOW_CORES=8`, failed sign-off on one clock pin (290 ps against 150 ps) and on the record, whose figures the new cells had moved. Commit 676b4b1 added an edit to the first ECO round for that pin; the later commits up to c67db09 change only the record, the own checks and documents. f8 is a clean checkout of 676b4b1 whose build folder took f7's base flow (synthesis to routing, every input of those stages unchanged, so each stage was kept by its content key) and ran the three ECO rounds and the hand-off package anew. On f8, `signoff run --record` gave `SIGNOFF PASS ouse_acq: 30 passed` and wrote `runs/signoff.csv`, every own check passed, and `signoff run --release` gave `SIGNOFF PASS ouse_acq: 31 passed` with nothing open. f8 was not rebuilt from an empty build folder with `make signoff` as one command, for lack of time in this session (open, below).
 
 Open:
 
+- Release 1.1's layout has not yet been rebuilt in one `make signoff` from an empty build folder at its commit. The stages of f8 are those that such a run would rebuild, but the repeat is not on record.
+- One spare cluster stands in the 22 um passage between correlation SRAM 3 and bank B, beside the read capture flops that it must reach. Global routing then needs 52 extra rounds to clear overflow there (7 without it, run d2). Keeping clusters out of passages left flops beyond 150 um (`runs/release_1_1.rst`).
+- Setup reserve at slow is +0.117 ns (+0.221 ns on release 1.0): the bus groups and the spares cost wire (1.820 m against 1.738 m).
 - Mutants pass with little margin in the default draw: 26 of 30 (26 needed) and 15 of 20 (14 needed). The survivors cannot change an output under legal inputs (`tb/README.rst`, with assertions for the properties used), but the tool's proofs time out on them.
 - Hold reserve is thin: +0.100 ns at the fast corner, the 0.1 ns hold margin of the flow's repair and no more.
-- Setup reserve against extraction: setup at slow reaches zero at 20% more capacitance than the nominal rules give (sign-off's slow corner takes 12%). The kit's Magic-based rules would give 2.6 times the capacitance; a field solution supports the rules in use (`runs/release_1_0.rst`).
+- Setup reserve against extraction was measured on release 1.0 only: setup at slow reached zero at 20% more capacitance than the nominal rules give (sign-off's slow corner takes 12%). The kit's Magic-based rules would give 2.6 times the capacitance; a field solution supports the rules in use (`runs/release_1_0.rst`).
 - The kit in `$PDK_ROOT` carries a newer standard-cell Liberty (0.1.4) than the flow's platform (0.1.3), with which setup at slow was +0.059 ns on f3's layout. Sign-off and the views use 0.1.3.
-- No crosstalk or electromigration analysis, and no metal fill or density check inside the block (`doc/integration.rst`).
-- The chip's own drop adds to the block's; the 3% is met by the block alone at any TopMetal2 pitch that crosses every strap, and the share between block and chip is the integrator's to agree.
+- No crosstalk analysis, no electromigration analysis of signal wires, and no metal fill or density check inside the block. The grid EM check applies the LEF's limits without temperature derating (`doc/integration.rst`).
+- The chip's own drop adds to the block's; the 3% is met by the block alone at any TopMetal2 pitch that crosses every strap, and the share between block and chip is the integrator's to agree. Coarse pitches overload a single TopMetal2 strap fed from one end (EM check at 982.8 um).
+- The decap check counts a row gap as held when it holds any decap; in this flow each gap is filled with decap first.
 
 ## Use
 
@@ -100,6 +115,6 @@ every result.
 | `make signoff FLOW_CORES=8` | everything from a clean checkout to `eco3` and the hand-off package, then `signoff run` on it (faults included) and the own checks |
 | `make handoff` | after `make signoff`: the signed-off layout's views for the integrator in `build/handoff/` (GDS, LEF, netlist with and without supply pins, Liberty, SPEF and an SDC of plain numbers for each mode at slow, typical and fast, and `manifest.txt`), each SDC timed against the sign-off SDC, then the view checks (`make check-views`) |
 | `signoff run signoff/ouse_acq.toml --release` | the release bars on the same layout |
-| `make own-checks` | the project's own checks on the same results (`checks/`), the view and feed-point drop checks among them |
+| `make own-checks` | the project's own checks on the same results (`checks/`), the view, feed-point drop, supply-grid EM, spare and decap checks among them |
 | `make pictures` | layout picture and congestion map of the last ECO round |
 | `tb/run.sh` | the bench's runs with Verilator, outside sign-off |
