@@ -4,8 +4,10 @@ Release 1.1: bus order, spare cells, decap, supply-grid EM
 Release 1.1 keeps the RTL, the constraints and the outline of release 1.0
 and changes the base flow: the stream buses stand in bit order, clusters of
 spare cells are placed before the clock tree, and decap fills the row gaps
-before detailed routing. The runs below decided the changes, and f7 is the
-clean rebuild that was signed off.
+before detailed routing. The runs below decided the changes. f7 is the
+clean rebuild of the flow, which failed sign-off on one clock pin, and f8,
+f7's base flow with ECO rounds that mend that pin, is the layout that was
+signed off.
 
 Bus pins in bit order
 ---------------------
@@ -74,8 +76,8 @@ before the spare cells counted the SRAM read capture flops):
      -
      - +0.101 (f7), +0.117 (f8)
 
-The bus order cost no slack before routing: both global placement and the
-tree's repair ended better than f6, because each stream's control pins now
+In f7 the bus order cost no slack before routing: global placement and the
+tree's repair both ended better than in f6, because each stream's control pins now
 sit beside its data and the clock pins nearer the middle of their edges
 (``clk_core`` moved from y = 896.7 um to the west group). It cost wire. The
 groups are shorter than the spread pins of f6, so the nets between them and
@@ -107,7 +109,8 @@ log).
 One of f7's clusters, ``spare_c27`` at (656.6, 151.2) um, stands in the
 22 um passage between correlation SRAM 3 and bank B, beside the read capture
 flops that it must reach. f7's global routing then needed 52 rounds to clear
-overflow against d2's 7, all of it at bank B's west end, and a buffer of the
+overflow against d2's 7 (in run d3, the same code, what was left after 40
+rounds lay at bank B's west end), and a buffer of the
 repair that follows was legalized 172 um from where it was wanted. Keeping
 clusters out of such passages was tried on the tree stage's database of run
 d3 (the same code as f7): with every cluster one halo clear and never
@@ -208,13 +211,13 @@ typical SPEF of the idle-power check, they are:
   are written as zero and never read, and synthesis leaves these outputs
   unconnected.
 
-None of them drives a net, so there is nothing to extract and nothing to
-time. The figure depends only on the tree and the SRAM use, so it holds
-for release 1.1 as well (on f8 the same sessions list 1,031 such drivers:
-279 dummy loads, the 720 open outputs of the 60 spare clusters, and the 32
-SRAM outputs, which on f8 sit on one-pin nets without a load. The own
-checks and the view check now count only drivers on a net against their 2%
-guard (32 on f8), since on f7 they had failed on the spares' outputs).
+None of them drives a load, so there is nothing to extract and nothing to
+time. In release 1.1 the same sessions list 1,031 such drivers on f8: 279
+dummy loads, the 720 open outputs of the 60 spare clusters, and the 32 SRAM
+outputs, which on f8 sit on one-pin nets without a load. The own checks and
+the view check count drivers without parasitics against a 2% guard that
+tells a SPEF which does not fit the database. On f7 the spares' outputs
+tripped it, so they now count only drivers on a net (32 on f8).
 
 Supply-grid electromigration
 ----------------------------
