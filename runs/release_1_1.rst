@@ -317,7 +317,9 @@ Then, on the same layout::
     SIGNOFF PASS ouse_acq: 31 passed; not applicable: frozen, rebuilt, levels
 
 Every own check passed on f8 with the commit named as release 1.1 in the
-README (the view check after the fix of c67db09), and the bad-views run
+README (the view check after the fix of c67db09). ``make handoff`` at that
+commit rebuilt the package (manifest: commit c67db09, tree clean) and passed
+all 30 view checks in 5 minutes, and the bad-views run
 (``make check-views-bad``) saw the view check fail on every one of its 12 planted faults, the swapped bus bit and the missing decap among them.
 
 .. list-table::
