@@ -23,6 +23,21 @@ if {$parasitics eq "extract"} {
   read_spef $parasitics
 }
 
+# 1 when a driver of the annotation report (an instance pin or an input port) drives a net, 0 when it
+# drives none, -1 when the name is neither.
+proc driver_on_net {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    return [expr {[get_nets -quiet -of_objects $pin] ni {{} NULL}}]
+  }
+  set port [get_ports -quiet $name]
+  if {$port ne ""} {
+    set term [[sta::get_port_pin $port] term]
+    return [expr {$term ne "NULL" && [$term net] ne "NULL"}]
+  }
+  return -1
+}
+
 # Drivers whose output joins no net (the tree's dummy loads, unread SRAM outputs, spare cells) need no
 # parasitics, so only drivers on a net are counted.
 sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
@@ -31,10 +46,10 @@ set on_nets 0
 foreach line [lrange [split [string trim $annotation] "\n"] 1 end] {
   set name [string trim $line]
   if {$name eq "" || [string match "Found *" $name]} continue
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
+  set on_net [driver_on_net $name]
+  if {$on_net < 0} {
     puts "UNPARSED $line"
-  } elseif {[get_nets -quiet -of_objects $pin] ni {{} NULL}} {
+  } elseif {$on_net} {
     incr on_nets
   }
 }

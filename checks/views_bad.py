@@ -100,6 +100,20 @@ expected.append(("slack func slow", "against sign-off"))
 replace(f"{TOP}_shift_fast.sdc", r"\Z", "set bound [expr {2 * 40.0}]\nset_max_delay $bound -from [get_ports rst_core_n]\n")
 expected.append(("SDC shift fast", "not plain"))
 
+# A tenth of the nets' parasitics left out of the slow SPEF: only drivers on a net count as lacking
+# parasitics, so the flat timing and the slack checks at slow must find them over their 2% guard.
+with open(os.path.join(arguments.copy, f"{TOP}_slow.spef")) as text:
+    content = text.read()
+head, *nets = re.split(r"(?m)^(?=\*D_NET )", content)
+if len(nets) < 1000 or not nets[-1].rstrip().endswith("*END"):
+    fail(f"the fault cannot be made in {TOP}_slow.spef: {len(nets)} nets")
+kept = [net for number, net in enumerate(nets) if number % 10 != 5]
+os.remove(os.path.join(arguments.copy, f"{TOP}_slow.spef"))
+with open(os.path.join(arguments.copy, f"{TOP}_slow.spef"), "w") as text:
+    text.write(head + "".join(kept))
+expected.append(("flat timing slow", "nets have no parasitics"))
+expected.append(("slack shift slow", "nets have no parasitics"))
+
 # A missing view: the checks that need it cannot run, so they fail.
 os.remove(os.path.join(arguments.copy, f"{TOP}_typ.spef"))
 expected.append(("Liberty typ against flat timing", "cannot run"))
