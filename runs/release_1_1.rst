@@ -7,7 +7,8 @@ spare cells are placed before the clock tree, and decap fills the row gaps
 before detailed routing. The runs below decided the changes. f7 is the
 clean rebuild of the flow, which failed sign-off on one clock pin, and f8,
 f7's base flow with ECO rounds that mend that pin, is the layout that was
-signed off.
+signed off. f9 rebuilt it from the release commit with an empty build
+folder and gave the same database and figures.
 
 Bus pins in bit order
 ---------------------
@@ -386,12 +387,82 @@ all 30 view checks in 5 minutes, and the bad-views run
 The layout picture of f8 is ``runs/f8_layout.png`` and its congestion map
 ``runs/f8_congestion.png`` (``make pictures``).
 
+Clean rebuild, run f9
+~~~~~~~~~~~~~~~~~~~~~
+
+Run f9 is a fresh clone at the release commit c67db09 with an empty build
+folder, on the same machine as f8. The commands, in this order, on one
+layout::
+
+    make signoff FLOW_CORES=8            (103 min 21 s, exit 0)
+    SIGNOFF PASS ouse_acq: 31 passed; not applicable: frozen, rebuilt, levels
+    signoff run signoff/ouse_acq.toml -j 8 --record          (20 min)
+    SIGNOFF PASS ouse_acq: 30 passed; not applicable: frozen, rebuilt, levels, record
+    signoff run signoff/ouse_acq.toml -j 8 --release --out build/signoff_release
+    SIGNOFF PASS ouse_acq: 31 passed; not applicable: frozen, rebuilt, levels
+    make handoff                         (4 min 14 s, exit 0)
+    PASS views: all 30 checks on build/handoff
+
+Every own check passed in ``make signoff``, with the figures of f8
+(insertion delay 2.077 ns, idle power 10.3%, largest register fanout 24,
+9 scan chains of 5,013 flops, feed-point drop 0.365% and 0.208%, grid EM
+25.78%, spares 1.78% at 134.2 and 134.6 um, decap 27,090 cells and 86.6%,
+floorplan check 0 failures). ``signoff run --record`` rewrote
+``runs/signoff.csv`` with the same bytes as f8. The eco3 database has the
+same SHA-256 as f8's, the Liberty views, netlists and spare list of the
+package are byte-equal to f8's, the SPEF files differ only in their date
+line, and the GDS differs only in its date records (klayout's layout
+comparison finds the two equal). The flow at 8 threads therefore rebuilds
+release 1.1 exactly from its commit.
+
+Reserves of f8 against extraction and Liberty
+---------------------------------------------
+
+Release 1.0 measured these on f3's layout only. On f8's hand-off package
+(the netlist, the slow SPEF and the functional SDC at slow), the view
+check's slack script ``checks/views_slack.tcl`` was run with the SPEF's
+capacitance unit raised from sign-off's 1.12 pF, and once with the kit's
+newer standard-cell Liberty in a scratch copy of the script whose library
+path was changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics and Liberty
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+     - Worst setup endpoint
+   * - capacitance x1.12, Liberty 0.1.3 (as sign-off)
+     - +0.117
+     - +0.100
+     - ``u_search.hold_energy[10]``
+   * - capacitance x1.16
+     - +0.013
+     -
+     - ``u_search.u_list.list_energy[134]``
+   * - capacitance x1.20
+     - -0.094
+     -
+     - the same
+   * - capacitance x1.25
+     - -0.230
+     -
+     - the same
+   * - capacitance x1.12, Liberty 0.1.4 from the kit
+     - -0.031
+     - +0.069
+     - the same
+
+Setup at slow reaches zero at about 16.5% more capacitance than nominal
+(release 1.0: 20%). With the kit's Liberty 0.1.4, f8 misses setup at slow
+by 31 ps on the search unit's list registers (f3 under 0.1.4: +0.059 ns).
+Sign-off, the flow and the views read the platform's 0.1.3, so neither
+figure is a sign-off miss, but both are the integrator's to know: the
+longer bus routes of 1.1 took the reserve that 1.0 had.
+
 Not checked
 -----------
 
-* f8 was not rebuilt in one ``make signoff`` from an empty build folder at
-  the release commit. Its base flow came from f7 by content key, which is
-  what such a run would rebuild, but the repeat is not on record.
 * The spare cluster in the passage between correlation SRAM 3 and bank B
   stays, with the routing cost given under Spare cells.
 * The cause of the Metal1 spacing failure that first kept decap out of the
@@ -401,5 +472,12 @@ Not checked
   inside cell pins. Signal-net EM was not analysed.
 * The decap check counts a gap as held when it holds any decap.
 * The counting of drivers without parasitics in the own checks was changed
-  after f7 and is not separately seen to fail on a bad input; the 2% guard
-  that it feeds is the one shown to fail in release 1.0.
+  after f7. At the release commit it was not seen to fail on a bad input.
+  After the release (15f4ca8), a SPEF of f8 with every tenth net left out
+  made the insertion-delay check stop on an input port that it could not
+  look up, a failure for the wrong reason; the port lookup was mended, and
+  on that SPEF ``check-insertion-delay`` and ``check-idle-power`` then
+  failed with 3,806 of 37,770 nets without parasitics, and
+  ``check-views-bad``, with the same fault in the slow SPEF of the package,
+  caught all 14 of its faults. On f8's own parasitics all three pass as
+  before.

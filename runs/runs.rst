@@ -286,3 +286,13 @@ of release 1.1 is f8 (``release_1_1.rst``).
      - 0
      - 679,908 cells, 1,471,174 core
      - release_1_1.rst, signoff.csv, f8_layout.png, f8_congestion.png
+   * - f9
+     - c67db09 (release 1.1)
+     - fresh clone, empty build folder: ``make signoff FLOW_CORES=8`` (103 min), ``signoff run --record``, ``signoff run --release``, ``make handoff``: SIGNOFF PASS, own checks and view checks pass, record unchanged
+     - +0.117
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 679,908 cells, 1,471,174 core
+     - release_1_1.rst (figures and database equal to f8's)

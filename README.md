@@ -17,15 +17,21 @@ and outline unchanged. The picture is the routed layout of run f8, drawn
 by `flow/picture.tcl`; its routing congestion map is `runs/f8_congestion.png`.
 The block is **signed off** on f8: `signoff run --record` gave `SIGNOFF PASS`,
 every own check passed, the view checks passed on the hand-off package, and
-`signoff run --release` gave `SIGNOFF PASS ouse_acq: 31 passed` with nothing open (`runs/release_1_1.rst`). How f8
-was built is set out under What is closed and what is open.
+`signoff run --release` gave `SIGNOFF PASS ouse_acq: 31 passed` with nothing open (`runs/release_1_1.rst`). Run f9
+rebuilt release 1.1 from a clean checkout of c67db09 with an empty build
+folder in one `make signoff FLOW_CORES=8` (103 minutes): `SIGNOFF PASS`,
+every own check passed, and `signoff run --record` rewrote
+`runs/signoff.csv` with the same bytes as f8. How f8 and f9 were built is
+set out under What is closed and what is open.
 
 **Release 1.0 is commit 65d79aa** (run f6, `runs/release_1_0.rst`), which
 still builds from its own commit.
 
 ## Targets and results
 
-Every figure below comes from run f8 unless the last column says otherwise:
+Every figure below comes from run f8 unless the last column says otherwise;
+the clean rebuild f9 gave the same figures (sign-off record, own checks and
+view checks):
 synthesis to GDS, three ECO rounds (the first moves the port buffers to
 their pins and two clock pins to leaf nets), sign-off and the own checks.
 Runs are described in `runs/`.
@@ -70,7 +76,7 @@ failing test, named in its commit. Coverage runs in CI (`make function`).
 
 ## What is closed and what is open
 
-Closed, at release 1.1 (c67db09, run f8):
+Closed, at release 1.1 (c67db09, runs f8 and f9):
 
 - The specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the review table (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`).
 - The bit-exact model (`model/`) and the cases it generates (`tests/cases/`).
@@ -79,21 +85,20 @@ Closed, at release 1.1 (c67db09, run f8):
 - Every RTL row of the review table has a planted fault (`tests/cases/faults/`) that sign-off's faults check requires to be caught; rows 7 to 10 concern the plan and layout and are covered by runs.
 - Constraints by mode (`constraints/`), the flow to GDS with three scripted ECO rounds (`flow/`), the own checks (`checks/`).
 - The stream buses in bit order on their edges, spare cell clusters, decap in every row gap, and the supply grid's DC current density checked against the technology LEF (`runs/release_1_1.rst`).
-- The 297 drivers without parasitics of release 1.0 are explained: the tree's dummy loads and unread SRAM outputs, none of which joins a net (`runs/release_1_1.rst`).
+- The 297 drivers without parasitics of release 1.0 are explained: the tree's dummy loads and unread SRAM outputs, none of which drives a load (`runs/release_1_1.rst`). The own checks count only drivers on a net against their 2% guard. Commit 15f4ca8, after the release, lets that count look up input ports too; with a tenth of f8's nets left out of the SPEF, the insertion-delay, idle-power and view checks then fail with 3,806 of 37,770 nets without parasitics.
 - The hand-off package (`make handoff`): GDS, LEF, netlists with and without supply pins (the latter with every cell that has devices, decap included), Liberty and SPEF at slow, typical and fast, an SDC of plain numbers for each mode and corner, the spare cell list and a SHA-256 manifest, with our view checks passing.
-- The sign-off of run f8 and the release bars, below.
+- The sign-off of run f8 and the release bars, and the clean rebuild f9, below.
 
-How f8 was built. Run f7, a clean checkout of c0c9cb3 with an empty build folder and `make signoff FLOW_CORES=8`, failed sign-off on one clock pin (290 ps against 150 ps) and on the record, whose figures the new cells had moved. Commit 676b4b1 added an edit to the first ECO round for that pin; the later commits up to c67db09 change only the record, the own checks and documents. f8 is a clean checkout of 676b4b1 whose build folder took f7's base flow (synthesis to routing, every input of those stages unchanged, so each stage was kept by its content key) and ran the three ECO rounds and the hand-off package anew. On f8, `signoff run --record` gave `SIGNOFF PASS ouse_acq: 30 passed` and wrote `runs/signoff.csv`, every own check passed, and `signoff run --release` gave `SIGNOFF PASS ouse_acq: 31 passed` with nothing open. f8 was not rebuilt from an empty build folder with `make signoff` as one command, for lack of time in this session (open, below).
+How f8 and f9 were built. Run f7, a clean checkout of c0c9cb3 with an empty build folder and `make signoff FLOW_CORES=8`, failed sign-off on one clock pin (290 ps against 150 ps) and on the record, whose figures the new cells had moved. Commit 676b4b1 added an edit to the first ECO round for that pin; the later commits up to c67db09 change only the record, the own checks and documents. f8 is a clean checkout of 676b4b1 whose build folder took f7's base flow (synthesis to routing, every input of those stages unchanged, so each stage was kept by its content key) and ran the three ECO rounds and the hand-off package anew. On f8, `signoff run --record` gave `SIGNOFF PASS ouse_acq: 30 passed` and wrote `runs/signoff.csv`, every own check passed, and `signoff run --release` gave `SIGNOFF PASS ouse_acq: 31 passed` with nothing open. Run f9 is a clean checkout of c67db09 with an empty build folder: `make signoff FLOW_CORES=8` took 103 minutes and gave `SIGNOFF PASS ouse_acq: 31 passed` with every own check passing (insertion delay 2.077 ns, idle power 10.3%, spares 134.2 and 134.6 um, decap 27,090 cells, grid EM 25.8%, 30 of 30 view checks); on the same layout `signoff run --record` gave `SIGNOFF PASS ouse_acq: 30 passed` and rewrote `runs/signoff.csv` unchanged, `signoff run --release` gave `SIGNOFF PASS ouse_acq: 31 passed` with nothing open, and `make handoff` rebuilt the package and passed all 30 view checks. The eco3 database has the same SHA-256 as f8's.
 
 Open:
 
-- Release 1.1's layout has not yet been rebuilt in one `make signoff` from an empty build folder at its commit. The stages of f8 are those that such a run would rebuild, but the repeat is not on record.
 - One spare cluster stands in the 22 um passage between correlation SRAM 3 and bank B, beside the read capture flops that it must reach. Global routing then needs 52 extra rounds to clear overflow there (7 without it, run d2). Keeping clusters out of passages left flops beyond 150 um (`runs/release_1_1.rst`).
 - Setup reserve at slow is +0.117 ns (+0.221 ns on release 1.0): the bus groups and the spares cost wire (1.820 m against 1.738 m).
 - Mutants pass with little margin in the default draw: 26 of 30 (26 needed) and 15 of 20 (14 needed). The survivors cannot change an output under legal inputs (`tb/README.rst`, with assertions for the properties used), but the tool's proofs time out on them.
 - Hold reserve is thin: +0.100 ns at the fast corner, the 0.1 ns hold margin of the flow's repair and no more.
-- Setup reserve against extraction was measured on release 1.0 only: setup at slow reached zero at 20% more capacitance than the nominal rules give (sign-off's slow corner takes 12%). The kit's Magic-based rules would give 2.6 times the capacitance; a field solution supports the rules in use (`runs/release_1_0.rst`).
-- The kit in `$PDK_ROOT` carries a newer standard-cell Liberty (0.1.4) than the flow's platform (0.1.3), with which setup at slow was +0.059 ns on f3's layout. Sign-off and the views use 0.1.3.
+- Setup reserve against extraction: on f8, setup at slow reaches zero at about 16.5% more capacitance than the nominal rules give (+0.013 ns at 16%, -0.094 ns at 20%; sign-off's slow corner takes 12%), against 20% on release 1.0. The kit's Magic-based rules would give 2.6 times the capacitance; a field solution supports the rules in use (`runs/release_1_0.rst`).
+- The kit in `$PDK_ROOT` carries a newer standard-cell Liberty (0.1.4) than the flow's platform (0.1.3). With it, release 1.1 (f8's package) misses setup at slow by 31 ps (-0.031 ns on the search unit's list registers; hold at fast +0.069 ns); release 1.0 (f3's layout) had +0.059 ns. Sign-off, the flow and the views use 0.1.3 (`runs/release_1_1.rst`, Reserves of f8).
 - No crosstalk analysis, no electromigration analysis of signal wires, and no metal fill or density check inside the block. The grid EM check applies the LEF's limits without temperature derating (`doc/integration.rst`).
 - The chip's own drop adds to the block's; the 3% is met by the block alone at any TopMetal2 pitch that crosses every strap, and the share between block and chip is the integrator's to agree. Coarse pitches overload a single TopMetal2 strap fed from one end (EM check at 982.8 um).
 - The decap check counts a row gap as held when it holds any decap; in this flow each gap is filled with decap first.
