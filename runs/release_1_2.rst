@@ -8,7 +8,9 @@ added, removed, moved or resized, and fill and decap stay. ``make
 eco-change`` is the whole change, one scripted stage from release 1.1's final
 database. The sign-off configuration is ``signoff/ouse_acq_eco1.toml``.
 
-The change runs are named v1 to v7. Run v7 is signed off. It was built by
+The change runs are named v1 to v7. Run v7 is signed off; run v8, the clean
+rebuild from a fresh clone with an empty build folder, made the same
+databases byte for byte (section Clean rebuild, run v8). v7 was built by
 ``make eco-change FLOW_CORES=8`` at commit 67d6000 into a flow variant of its
 own (``ECO_VARIANT=rev12f``), beside the run before it, and then moved to
 ``rev12``, the folder that the sign-off configuration names. Its figures below
@@ -20,10 +22,11 @@ eco-pictures``).
 Start database
 --------------
 
-The base flow was not run again for the change. Its build folder was copied
+For v1 to v7 the base flow was not run again. Their build folder was copied
 from the clean rebuild f9, and every base stage was kept by its content key.
-Release 1.1's final database, ``eco3/6_final.odb``, has the SHA-256 of runs f8
-and f9::
+The clean rebuild v8 ran the base flow anew from an empty build folder.
+Release 1.1's final database, ``eco3/6_final.odb``, has the SHA-256 of runs
+f8, f9 and v8::
 
    13814a18ab135af463af5b01160a0116b94a4a6baefb100b1885ed861260405b  6_final.odb
 
@@ -390,13 +393,77 @@ splice.
   extraction does not follow.
 * v7 adds the Metal2 wire under each joint's rectangles and is signed off.
 
+Router thread count
+~~~~~~~~~~~~~~~~~~~
+
+``eco/route.py`` was run four times more on v7's mapped database
+(``build/eco1/change/mapped.odb``) and release 1.1's eco3, outside the stage,
+each into a work folder of its own: at 6, 4, 8 and again 6 threads. All four
+wrote the same routed database as v7's stage, byte for byte::
+
+   fe8be0d4665acc5287796dff710933276c9a264e1c45f488049b30351ee4f0ba  6_1_fill.odb
+
+The spliced DEF was the same in all four and the router's DRC report empty.
+The stage stays pinned at six threads (``eco/change.mk``); at 4 and 8 the
+wiring did not change on this patch.
+
+Clean rebuild, run v8
+---------------------
+
+Run v8 is a fresh clone of commit 2da39ce (main after the release; its
+scripts and configurations are those of 7808abd) with an empty build folder,
+on the same machine as v7. The commands, in this order::
+
+    make signoff FLOW_CORES=8            (03:59 to 05:53 UTC, 114 min, exit 0)
+    SIGNOFF PASS ouse_acq: 31 passed; not applicable: frozen, rebuilt, levels
+    make signoff-eco1 FLOW_CORES=8       (05:53 to 06:55 UTC, 62 min, exit 0)
+    SIGNOFF PASS ouse_acq_eco1: 32 passed; not applicable: rebuilt, levels
+    signoff run signoff/ouse_acq_eco1.toml -j 8 --record      (23 min 6 s)
+    SIGNOFF PASS ouse_acq_eco1: 31 passed; not applicable: rebuilt, levels, record
+    signoff run signoff/ouse_acq_eco1.toml -j 8 --release --out build/signoff_release_eco1
+    SIGNOFF PASS ouse_acq_eco1: 32 passed; not applicable: rebuilt, levels    (14 min 53 s)
+    make eco-handoff                     (4 min 34 s, exit 0)
+    PASS views: all 30 checks on build/handoff_eco1
+
+The base flow took 114 minutes against f9's 103: for its first hour the
+router thread comparison above ran beside it on up to eight more threads.
+``make signoff`` ran the base flow from synthesis to the three ECO rounds,
+the hand-off package, sign-off of ``ouse_acq`` and every own check of release
+1.1, all passing with f8's figures (insertion delay 2.077 ns, fanout 24, idle
+power 10.3%, scan shift 9 chains of 5,013 flops, four-state, feed-point drop
+0.365% and 0.208%, grid EM 25.78%, spares, decap, 30 of 30 view checks).
+``make signoff-eco1`` ran the revision's RTL and synthesis (22 s), the change
+stage (23 min), the revision's hand-off package, sign-off of
+``ouse_acq_eco1`` and every own check of the revision, all passing with v7's
+figures (insertion delay 2.077 ns, idle power 10.3%, fanout 24, feed-point
+drop 0.365% and 0.208%, grid EM 25.78%, scan shift and four-state with the
+four registers named, floorplan 0 failures, decap, spares, 30 of 30 view
+checks, and the GDS comparison: 8 layers changed, all on the allowed list, no
+instance changed).
+
+The databases, against f8, f9 and v7::
+
+   13814a18ab135af463af5b01160a0116b94a4a6baefb100b1885ed861260405b  eco3/6_final.odb   (f8, f9: equal)
+   fe8be0d4665acc5287796dff710933276c9a264e1c45f488049b30351ee4f0ba  rev12/6_1_fill.odb (v7: equal)
+   64d393d12db6c9cff0c279abcb6c6f638b0f8661f133afa417fea95040743559  rev12/6_final.odb  (v7: equal)
+
+``signoff run --record`` rewrote the revision's rows of ``runs/signoff.csv``
+with the same bytes as v7 (the clone's tree stayed clean), with the figures
+of v7: setup +0.11008 ns, hold +0.10016 ns, 84.184 mW, 1.8231 m of wire,
+faults 22 of 22, mutants 26 of 30 and 15 of 20. The release run's record
+item compared 16 of 16 figures with those rows and passed. The revision's hand-off
+package equals v7's file by file (SHA-256) but for the GDS and the three SPEF
+files: the SPEF files differ only in their date line, and klayout's layout
+comparison finds the two GDS files equal. The change stage at its pinned six
+threads therefore rebuilds release 1.2 exactly from its commit, and the base
+flow rebuilds release 1.1 exactly.
+
 
 Not checked
 -----------
 
-* The clean rebuild of release 1.2 from a fresh clone with an empty build
-  folder has not been run. v7 ran in a build folder whose base stages were
-  kept by their content keys from f9's, with the committed scripts.
+* v8 ran at eight cores for the flow and the sign-off, as f8, f9 and v7 did;
+  other counts for the base flow were not tried.
 * Crosstalk, signal electromigration and metal fill, as for release 1.1.
 * The moved vias' Metal2 pieces were judged by sign-off's DRC, LVS, routing
   and parasitics checks only; the router did not draw them.

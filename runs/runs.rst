@@ -11,7 +11,8 @@ of each run are in the files named in the last column.
 The RTL logic is frozen at commit d45777f (see the README). The signed-off
 layout of release 1.0 is f6, the clean rebuild of commit 65d79aa; f3 was the
 signed-off layout before the port buffers were moved. The signed-off layout
-of release 1.1 is f8 (``release_1_1.rst``).
+of release 1.1 is f8 (``release_1_1.rst``). The signed-off layout of release 1.2 is
+v7, rebuilt byte for byte by v8 (``release_1_2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -356,3 +357,13 @@ of release 1.1 is f8 (``release_1_1.rst``).
      - 0
      - 679,908 cells, no cell changed; Metal1 unchanged
      - release_1_2.rst, signoff.csv, v7_layout.png, v7_change.png
+   * - v8
+     - 2da39ce (scripts of 7808abd, release 1.2)
+     - fresh clone, empty build folder: ``make signoff FLOW_CORES=8`` (114 min), ``make signoff-eco1 FLOW_CORES=8`` (62 min), ``signoff run --record``, ``signoff run --release``, ``make eco-handoff``: SIGNOFF PASS on both configurations, own checks and view checks pass, record unchanged
+     - +0.110
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 679,908 cells, no cell changed; eco3 and rev12 databases equal to f8's and v7's
+     - release_1_2.rst (section Clean rebuild, run v8)

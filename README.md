@@ -21,9 +21,14 @@ final database in one scripted stage. Sign-off of the revision uses
 `signoff run --release` gave `SIGNOFF PASS ouse_acq_eco1: 32 passed` with nothing open, every own check on the revision
 passed (insertion delay 2.077 ns, idle power 10.3%, fanout 24, feed-point drop 0.365% and 0.208%, grid EM 25.78%, scan shift with release 1.1's chains, four-state with the four new registers named, floorplan, decap, spares, and 30 of 30 view checks on the revision's package), and the GDS comparison with release 1.1 found
 changes on Metal2 to Metal5 and Via1 to Via4 only (`runs/release_1_2.rst`). Its
-layout is `runs/v7_layout.png`, and `runs/v7_change.png` shows the changed region. The
-clean rebuild of release 1.2 from an empty build folder has not been run yet
-(see What is closed and what is open).
+layout is `runs/v7_layout.png`, and `runs/v7_change.png` shows the changed region. Run v8
+rebuilt release 1.2 from a fresh clone of 2da39ce with an empty build folder:
+`make signoff` gave `SIGNOFF PASS ouse_acq: 31 passed` with release 1.1's eco3
+database byte for byte (the SHA-256 of f8 and f9), `make signoff-eco1` gave
+`SIGNOFF PASS ouse_acq_eco1: 32 passed` with v7's revision database byte for
+byte, `--record` and `--release` passed on it with the record unchanged, and
+`make eco-handoff` passed 30 of 30 view checks (`runs/release_1_2.rst`,
+section Clean rebuild, run v8).
 
 **Release 1.1 is commit c67db09.** It adds to release 1.0 the stream
 buses in bit order, clusters of spare cells, decap in every row gap and an
@@ -121,12 +126,14 @@ failing test, named in its commit. Coverage runs in CI (`make function`).
 
 ## What is closed and what is open
 
-Closed, at release 1.2 (7808abd, run v7):
+Closed, at release 1.2 (7808abd, run v7, rebuilt by v8):
 
 - Interface revision 1.2 (`doc/interface.rst`, section Configuration-error flag, and the corrected Resets section) and the specification beside 1.1; the model and the bench with a revision switch, the bench covering every case of review row R11 with the flag checked bit-exact in every result; four planted faults on the flag, caught; coverage (toggles, as the revision's RTL is emitted: 91.6%) and mutants (26 of 30 and 15 of 20) on the revision's RTL in CI.
 - The change in metal (`eco/`): the patch derived from the resynthesized netlist, mapped onto 24 spare cells in seven clusters, routed on Metal2 to Metal5 with every other net held, and spliced back. Mapping report, hold before routing, masks changed, scan cost and the table against f8 in `runs/release_1_2.rst`; review rows R11 to R15 in `doc/design_review.rst`.
 - Sign-off of `ouse_acq_eco1` on v7 with the release bars, and every own check on the revision with the GDS comparison against release 1.1.
 - The revision's hand-off package (`make eco-handoff`), with the spare list marking the used spares, and the integration notes' section on revision 1.2; rebuilt at 3a9554a with a clean tree, 30 of 30 view checks.
+- The clean rebuild v8 (fresh clone of 2da39ce, empty build folder, eight cores): base flow and `signoff run` on `ouse_acq` (SIGNOFF PASS, 31 passed, every own check passing), eco3 `6_final.odb` SHA-256 13814a18... as f8 and f9; the change stage, `signoff run` on `ouse_acq_eco1` (SIGNOFF PASS, 32 passed, every own check and the GDS comparison passing), rev12 `6_final.odb` SHA-256 64d393d1... as v7; `--record` (31 passed, `runs/signoff.csv` unchanged) and `--release` (32 passed) on it; `make eco-handoff` with 30 of 30 view checks, the package equal to v7's but for date lines.
+- The change stage's router gave the same routed database at 4, 6 and 8 threads (four runs of `eco/route.py` on v7's mapped database); the stage stays pinned at six.
 - The base configuration still signs off: `signoff run signoff/ouse_acq.toml` on release 1.1's layout at 3a9554a gave `SIGNOFF PASS ouse_acq: 31 passed`, with the bench in its 1.1 mode.
 
 Closed, at release 1.1 (c67db09, runs f8 and f9):
@@ -146,13 +153,11 @@ How f8 and f9 were built. Run f7, a clean checkout of c0c9cb3 with an empty buil
 
 Open:
 
-- Release 1.2 has not been rebuilt from a fresh clone with an empty build folder (base flow to the same eco3 SHA-256, the change stage, sign-off of both configurations, `--record` and `--release` on the revision, `make eco-handoff`). v7 ran in a build folder whose base stages were kept by their content keys from f9's, at the committed scripts.
 - The frozen check counts every Via1 on Metal1. The 36 nets whose Via1s differ from release 1.1's are listed under `[frozen] except`, with the reason; the Metal1 mask itself is held by `make check-gds-layers`, which compares the merged shapes.
 - Fourteen new Via1s were moved after routing so that their Metal1 pads stay on their pins or on release 1.1's vias, joined by short Metal2 pieces (up to 2.1 um; `runs/release_1_2.rst`). DRC, LVS and the routing check pass on them; the router did not draw them.
 - After the change, the farthest flop is 149.0 um from an unused spare flop (150 um guide), so the next change near the ingest will have to reach further.
 - The patch adds 134 stuck-at sites that scan test cannot reach (0.053% of the block's), the new registers' own pins and the gates that feed only them.
 - The four-state check shows the four new registers never unknown after reset, but its stimulus never sets the flag.
-- The change stage's router is pinned at six threads, the count of v5 to v7. Whether another count gives the same wiring was not compared, and a rebuild must keep six.
 
 - One spare cluster stands in the 22 um passage between correlation SRAM 3 and bank B, beside the read capture flops that it must reach. Global routing then needs 52 extra rounds to clear overflow there (7 without it, run d2). Keeping clusters out of passages left flops beyond 150 um (`runs/release_1_1.rst`).
 - Setup reserve at slow is +0.117 ns (+0.221 ns on release 1.0): the bus groups and the spares cost wire (1.820 m against 1.738 m).
