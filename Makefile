@@ -3,20 +3,17 @@
 # make ci         what CI runs on every landing
 # make signoff    everything from a clean checkout to GDS, then the sign-off and the own checks
 # make handoff    the signed-off layout's views for the integrator in build/handoff, checked (after make signoff)
-# make signoff-eco1  revision 1.2: the change in metal on release 1.1's layout, its hand-off package, sign-off and own checks
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 PYTHON ?= python3
-SIGNOFF_CONFIG = signoff/ouse_acq.toml
-ECO_SIGNOFF_CONFIG = signoff/ouse_acq_eco1.toml
+SIGNOFF_CONFIG = signoff/ouse_acq_g8.toml
 
 include flow/flow.mk
 include checks/checks.mk
 include flow/handoff.mk
-include eco/eco.mk
 
-.PHONY: ci model-test cases-check function function-eco1 signoff
+.PHONY: ci model-test cases-check function signoff
 
 # MODEL AND CASES
 model-test:
@@ -29,17 +26,13 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 # FUNCTION
-# The bench, with coverage and mutants, on the RTL of release 1.1 and on revision 1.2's. A separate output
-# folder keeps each apart from the full runs.
+# The bench, with coverage and mutants. A separate output folder keeps it apart from the full runs.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function
 
-function-eco1: eco-rtl
-	signoff run $(ECO_SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function_eco1
-
 # CI
-ci: model-test cases-check function function-eco1 flow-ci
+ci: model-test cases-check function flow-ci
 
 # SIGNOFF
 # From a clean checkout to GDS, the ECO rounds and the hand-off package, then the sign-off of the last

@@ -31,8 +31,8 @@
  "clocks": [
   {
    "port": "clk_core",
-   "period_ns": 6.982,
-   "target_ns": 6.982
+   "period_ns": 6.109,
+   "target_ns": 6.109
   },
   {
    "port": "clk_fab",
@@ -57,6 +57,9 @@
    "tb/ouse_acq_tb.sv"
   ],
   "inc": [],
+  "defines": {
+   "OUSE_REV_1_2": "1"
+  },
   "data": [
    "tests/cases"
   ],

@@ -1,10 +1,10 @@
 CHECKS_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 CHECKS_PROJECT := $(patsubst %/,%,$(dir $(CHECKS_DIR)))
 
-OWN_CHECKS = check-insertion-delay check-fanout check-floorplan check-idle-power check-scan-shift check-four-state \
-  check-views check-feed-ir check-grid-em check-spares check-decap
+OWN_CHECKS = check-insertion-delay check-fanout check-floorplan check-supply-pins check-idle-power check-scan-shift \
+  check-four-state check-views check-feed-ir check-grid-em check-spares check-decap
 
-.PHONY: own-checks eco-own-checks $(OWN_CHECKS) check-gds-layers check-views-bad check-gds-layers-bad
+.PHONY: own-checks $(OWN_CHECKS) check-views-bad check-supply-pins-bad check-floorplan-bad
 
 # Every check runs even after one has failed, and own-checks fails if any did. Each runs from this file
 # alone, so that own-checks works whichever makefile includes it.
@@ -35,7 +35,9 @@ CHECK_FOUR_STATE_NETLISTS ?= $(CHECK_SYNTH_NETLIST)
 CHECK_PARASITICS ?= extract
 CHECK_SDC ?= $(CHECKS_PROJECT)/constraints/ouse_acq_func.sdc
 CHECK_VIEWS ?= $(CHECKS_PROJECT)/build/handoff
-CHECK_SIGNOFF_REPORT ?= $(CHECKS_PROJECT)/build/signoff/ouse_acq/report.json
+CHECK_SIGNOFF_REPORT ?= $(CHECKS_PROJECT)/build/signoff/ouse_acq_g8/report.json
+# The die, rows and pins of release 1.2, which the floorplan and supply pin checks compare with the layout.
+CHECK_FOOTPRINT_DEF ?= $(CHECKS_PROJECT)/flow/ouse_acq_footprint.def
 
 # LIMITS
 # The specification's figures; a tighter value serves to see a check fail.
@@ -63,14 +65,47 @@ check-fanout:
 	cd $(CHECKS_PROJECT) && PYTHONDONTWRITEBYTECODE=1 timeout $(CHECK_TIMEOUT) openroad -no_splash -exit -threads $(CHECK_THREADS) -python \
 	  $(CHECKS_DIR)/fanout.py $(CHECK_PLACED_ODB) --limit $(CHECK_FANOUT_LIMIT)
 
-# OUTLINE, UTILIZATION AND PIN EDGES
-# The flow's floorplan script, run on the final database. Its logs go to the check folder, not the flow's.
+# FOOTPRINT, UTILIZATION AND PIN EDGES
+# The flow's floorplan script, run on the final database against the footprint DEF. Its logs go to the check
+# folder, not the flow's.
+CHECK_FLOORPLAN_RUN = timeout $(CHECK_TIMEOUT) $(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/check_floorplan.py \
+  FLOW_CHECKED=$(CHECK_FINAL_ODB) RESULTS_DIR=$(CHECK_SYNTH_RESULTS) FLOW_OFF_CHAIN_REGISTERS="$(CHECK_OFF_CHAIN_REGISTERS)"
 check-floorplan:
 	@mkdir -p $(CHECK_WORK)/floorplan
 	@test -f $(CHECK_FINAL_ODB) || { echo "FAIL floorplan: no file $(CHECK_FINAL_ODB)"; exit 1; }
-	timeout $(CHECK_TIMEOUT) $(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan_final \
-	  FLOW_CHECKED=$(CHECK_FINAL_ODB) RESULTS_DIR=$(CHECK_SYNTH_RESULTS) LOG_DIR=$(CHECK_WORK)/floorplan \
-	  REPORTS_DIR=$(CHECK_WORK)/floorplan OBJECTS_DIR=$(CHECK_WORK)/floorplan FLOW_OFF_CHAIN_REGISTERS="$(CHECK_OFF_CHAIN_REGISTERS)"
+	$(CHECK_FLOORPLAN_RUN) FLOW_FOOTPRINT=$(CHECK_FOOTPRINT_DEF) RUN_LOG_NAME_STEM=check_floorplan_final \
+	  LOG_DIR=$(CHECK_WORK)/floorplan REPORTS_DIR=$(CHECK_WORK)/floorplan OBJECTS_DIR=$(CHECK_WORK)/floorplan
+
+# The same check against a copy of the footprint with the die one micron wider. It passes only when the
+# check fails on the die and on nothing else.
+CHECK_FLOORPLAN_BAD = $(CHECK_WORK)/floorplan_bad
+check-floorplan-bad:
+	@mkdir -p $(CHECK_FLOORPLAN_BAD)
+	@test -f $(CHECK_FINAL_ODB) || { echo "FAIL floorplan_bad: no file $(CHECK_FINAL_ODB)"; exit 1; }
+	awk '/^DIEAREA / && !done {$$7 = $$7 + 1000; done = 1} {print} END {exit !done}' \
+	  $(CHECK_FOOTPRINT_DEF) > $(CHECK_FLOORPLAN_BAD)/footprint_wide.def
+	@grep -q '^UNITS DISTANCE MICRONS 1000 ;' $(CHECK_FLOORPLAN_BAD)/footprint_wide.def
+	@if $(CHECK_FLOORPLAN_RUN) FLOW_FOOTPRINT=$(CHECK_FLOORPLAN_BAD)/footprint_wide.def RUN_LOG_NAME_STEM=check_floorplan_bad \
+	  LOG_DIR=$(CHECK_FLOORPLAN_BAD) REPORTS_DIR=$(CHECK_FLOORPLAN_BAD) OBJECTS_DIR=$(CHECK_FLOORPLAN_BAD) > /dev/null 2>&1; then \
+	  echo "FAIL floorplan_bad: the check passed a die one micron wider"; exit 1; fi
+	@grep '^FAIL ' $(CHECK_FLOORPLAN_BAD)/check_floorplan_bad.log
+	@test "$$(grep -c '^FAIL ' $(CHECK_FLOORPLAN_BAD)/check_floorplan_bad.log)" = 1 \
+	  && grep -q '^FAIL die ' $(CHECK_FLOORPLAN_BAD)/check_floorplan_bad.log \
+	  || { echo "FAIL floorplan_bad: wanted exactly one failure, on the die"; exit 1; }
+	@echo "PASS floorplan_bad: the floorplan check failed on the die one micron wider, and on nothing else"
+
+# SUPPLY PINS
+# Every VDD and VSS pin shape of the final layout against the footprint DEF. The sign-off frozen check holds
+# the signal pins and leaves these out.
+check-supply-pins:
+	cd $(CHECKS_PROJECT) && PYTHONDONTWRITEBYTECODE=1 timeout $(CHECK_TIMEOUT) openroad -no_splash -exit -threads $(CHECK_THREADS) \
+	  -python $(CHECKS_DIR)/supply_pins.py $(CHECK_FINAL_ODB) $(CHECK_FOOTPRINT_DEF)
+
+# The same check on copies of the footprint made here: one VDD strap moved, a VSS shape the check cannot read,
+# no supply pin, and no file. It passes only when the check passes the footprint and fails every copy.
+check-supply-pins-bad:
+	cd $(CHECKS_PROJECT) && $(CHECK_PYTHON) $(CHECKS_DIR)/supply_pins_bad.py $(CHECK_FINAL_ODB) $(CHECK_FOOTPRINT_DEF) \
+	  --copy $(CHECK_WORK)/supply_pins_bad --threads $(CHECK_THREADS) --timeout $(CHECK_TOOL_TIMEOUT)
 
 # IDLE POWER
 check-idle-power:
@@ -115,7 +150,7 @@ check-views-bad:
 # Static drop with the chip's TopMetal2 straps as the only sources, through the TopVia2 cut at each crossing.
 # The pitch is the kit's stock grid unless CHECK_FEED_PITCH_UM is given. The power of each instance is the
 # workload's, from the sign-off power check of the same run.
-CHECK_SIGNOFF_POWER ?= $(CHECKS_PROJECT)/build/signoff/ouse_acq/power/instances.tsv
+CHECK_SIGNOFF_POWER ?= $(CHECKS_PROJECT)/build/signoff/ouse_acq_g8/power/instances.tsv
 CHECK_FEED_PITCH_UM ?= 75.6
 CHECK_FEED_OFFSET_UM ?= 13.6
 CHECK_IR_LIMIT_PERCENT ?= 3
@@ -158,52 +193,3 @@ check-spares:
 check-decap:
 	cd $(CHECKS_PROJECT) && CHECK_ODB=$(CHECK_FINAL_ODB) \
 	  timeout $(CHECK_TIMEOUT) openroad -no_splash -exit -threads $(CHECK_THREADS) $(CHECKS_DIR)/decap.tcl
-
-# GDS AGAINST RELEASE 1.1
-# Revision 1.2 is a metal-only change: only Metal2 to Metal5 and the vias Via1 to Via4 may differ from
-# release 1.1's GDS, in any purpose, and no cell instance may move. The revision's layout is taken from the
-# flow variant rev12.
-CHECK_GDS_REFERENCE ?= $(FLOW_FINAL)/6_final.gds
-CHECK_GDS_REVISION ?= $(FLOW_VARIANTS)/rev12/6_final.gds
-CHECK_GDS_ALLOWED ?= Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
-CHECK_GDS_PYTHON ?= $(PYTHON_EXE) -u
-CHECK_GDS_OPTIONS = --allow $(CHECK_GDS_ALLOWED) --threads $(CHECK_THREADS)
-check-gds-layers:
-	cd $(CHECKS_PROJECT) && PYTHONDONTWRITEBYTECODE=1 timeout $(CHECK_TIMEOUT) $(CHECK_GDS_PYTHON) \
-	  $(CHECKS_DIR)/gds_layers.py $(CHECK_GDS_REFERENCE) $(CHECK_GDS_REVISION) $(CHECK_GDS_OPTIONS) \
-	  --report $(CHECK_WORK)/gds_layers/report.txt
-
-# The check on the reference itself and on three copies of it made here: one cell moved by a site, a rectangle
-# on Metal1 and a rectangle on Metal3. It passes only when the check passes the reference and the Metal3 copy
-# and fails the other two.
-check-gds-layers-bad:
-	cd $(CHECKS_PROJECT) && PYTHONDONTWRITEBYTECODE=1 $(CHECK_GDS_PYTHON) $(CHECKS_DIR)/gds_layers_bad.py \
-	  $(CHECK_GDS_REFERENCE) --copy $(CHECK_WORK)/gds_layers_bad --timeout $(CHECK_TIMEOUT) -- $(CHECK_GDS_OPTIONS)
-
-# REVISION 1.2
-# Every own check and the GDS comparison on the revision's layout, the flow variant rev12, with the sign-off
-# run and hand-off package of the revision's configuration (ouse_acq_eco1). The four-state check elaborates
-# the revision's RTL, which make eco-rtl writes to build/eco1/rtl.
-CHECK_REVISION = $(FLOW_VARIANTS)/rev12
-CHECK_REVISION_REGISTERS = u_ingest.cfg_error_q u_ingest.load_cfg_error u_ingest.slot_cfg_error u_sequencer.search_cfg_error
-CHECK_REVISION_SETTINGS = CHECK_RESULTS=$(CHECK_REVISION) CHECK_FINAL_ODB=$(CHECK_REVISION)/6_final.odb \
-  CHECK_FINAL_NETLIST=$(CHECK_REVISION)/6_final.v CHECK_SYNTH_NETLIST=$(CHECK_REVISION)/1_2_yosys.v \
-  CHECK_CHAIN_ORDER=$(CHECK_REVISION)/scan_chains_final.txt CHECK_DESIGN=$(CHECKS_PROJECT)/eco/ouse_acq_eco1.json \
-  CHECK_VIEWS=$(CHECKS_PROJECT)/build/handoff_eco1 \
-  CHECK_SIGNOFF_REPORT=$(CHECKS_PROJECT)/build/signoff/ouse_acq_eco1/report.json \
-  CHECK_SIGNOFF_POWER=$(CHECKS_PROJECT)/build/signoff/ouse_acq_eco1/power/instances.tsv \
-  CHECK_WORK=$(CHECKS_PROJECT)/build/checks_eco1
-
-# The change is made in the final database, so the fanout check reads that, not a placed one. The
-# resynthesized netlist is not what the layout holds, so the four-state check runs the final netlist too.
-# The floorplan check keeps release 1.1's synthesized database for the starting utilization, because the
-# change adds no cell and rev12 holds no database from synthesis.
-CHECK_REVISION_SETTINGS += CHECK_PLACED_ODB=$(CHECK_REVISION)/6_final.odb \
-  CHECK_FOUR_STATE_NETLISTS="$(CHECK_REVISION)/1_2_yosys.v $(CHECK_REVISION)/6_final.v" \
-  CHECK_KNOWN_REGISTERS="$(CHECK_REVISION_REGISTERS)" CHECK_OFF_CHAIN_REGISTERS="$(CHECK_REVISION_REGISTERS)" \
-  CHECK_REFERENCE_CHAIN_ORDER=$(FLOW_FINAL)/scan_chains_final.txt \
-  CHECK_GDS_REFERENCE=$(FLOW_FINAL)/6_final.gds CHECK_GDS_REVISION=$(CHECK_REVISION)/6_final.gds
-
-eco-own-checks:
-	$(MAKE) --no-print-directory -f $(CHECKS_DIR)/checks.mk own-checks OWN_CHECKS="$(OWN_CHECKS) check-gds-layers" \
-	  $(CHECK_REVISION_SETTINGS)

@@ -2,7 +2,7 @@
 
 module four_state_tb;
 
-  localparam realtime CORE_HALF = 3.491;
+  localparam realtime CORE_HALF = 3.0545;
   localparam realtime FAB_HALF = 5.0;
   localparam realtime RESET_LENGTH = 60.0;  // twice the specification's minimum
   localparam [15:0] TAG = 16'hA5C3;

@@ -93,7 +93,8 @@ with open(os.path.join(arguments.copy, f"{TOP}_fast.lib"), "w") as text:
 expected.append(("Liberty fast against flat timing", "differences"))
 expected.append(("clock insertion fast", "clock_tree_path"))
 
-replace(f"{TOP}_func_slow.sdc", r"(create_clock\s.*-period\s+)6\.982", r"\g<1>6.682")
+replace(f"{TOP}_func_slow.sdc", r"(create_clock -name clk_core -period )(\d+(\.\d+)?)",
+        lambda match: f"{match.group(1)}{float(match.group(2)) - 0.3:.3f}")
 expected.append(("slack func slow", "against sign-off"))
 
 # A bound left as a Tcl expression, which the integrator's tools may not read.

@@ -4,8 +4,8 @@ import sys
 
 import odb
 
-UTILIZATION = 0.53  # cells and macros over the core, on the synthesized netlist
-ASPECT = 1.4  # width over height, die and core
+UTILIZATION = 0.57  # ceiling of cells and macros over the core, on the synthesized netlist
+REGION_DENSITY = 0.70  # ceiling of cells over the free row area of each placement region
 CHANNEL_UM = 20.0  # between macros, and between a macro and a core edge it is not flush with
 CORRELATION = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 SPECTRUM = "RM_IHPSG13_1P_64x64_c2_bm_bist"
@@ -13,6 +13,12 @@ SIDES = {
     "west": ["clk_core", "rst_core_n", "s_corr_"],
     "east": ["clk_fab", "rst_fab_n", "m_res_"],
     "south": ["scan_", "test_mode"],
+}
+# The floorplan script's placement regions and the units that it plans in each
+UNITS = {
+    "west": ["ingest", "sequencer", "corr_store", "seg_fft"],
+    "channel": ["spec_store", "combiner"],
+    "east": ["search", "result_cdc"],
 }
 
 failures = []
@@ -38,6 +44,28 @@ def box(item):
     return shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()
 
 
+def rows_box(block):
+    boxes = [box(row) for row in block.getRows()]
+    if not boxes:
+        return None
+    return min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes)
+
+
+def microns(area_box):
+    return "(%s)" % " ".join(f"{value / micron:.3f}" for value in area_box) if area_box else "(none)"
+
+
+def shapes(pin_shapes):
+    return ", ".join(f"{layer} {microns(rectangle)} um" for layer, *rectangle in pin_shapes) or "no shape"
+
+
+def signal_pins(block):
+    """Every shape of each signal pin: {name: [(layer, x0, y0, x1, y1)]}."""
+    return {bterm.getName(): sorted((shape.getTechLayer().getName(), *box(shape))
+                                    for pin in bterm.getBPins() for shape in pin.getBoxes())
+            for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")}
+
+
 def gap(first, second):
     """Clearance between two boxes; negative where they overlap."""
     return max(second[0] - first[2], first[0] - second[2], second[1] - first[3], first[1] - second[3])
@@ -48,27 +76,65 @@ environment = os.environ
 settings = {
     "MIN_ROUTING_LAYER": "Metal2",
     "MAX_ROUTING_LAYER": "TopMetal1",
-    "OUTLINE_UTILIZATION": str(UTILIZATION),
-    "OUTLINE_ASPECT": str(ASPECT),
     "CORNERS": "slow fast",
 }
 for name, wanted in settings.items():
     check(environment.get(name, "").split() == wanted.split(), f"setting {name} is {environment.get(name)!r}, wanted {wanted!r}")
+committed = os.path.join(os.path.dirname(os.path.abspath(__file__)), "ouse_acq_footprint.def")
+check(os.path.realpath(environment.get("FOOTPRINT_DEF", "")) == os.path.realpath(committed),
+      f"setting FOOTPRINT_DEF is {environment.get('FOOTPRINT_DEF')!r}, wanted {committed!r}")
 
 database, block = read(environment["FLOW_CHECKED"])
 tech = database.getTech()
 micron = block.getDbUnitsPerMicron()
 halo = round(float(environment["MACRO_HALO"]) * micron)
 
-# OUTLINE
-die, core = box(block.getDieArea()), box(block.getCoreArea())
-for name, (lx, ly, ux, uy) in (("die", die), ("core", core)):
-    aspect = (ux - lx) / (uy - ly)
-    check(abs(aspect / ASPECT - 1) < 0.01, f"{name} aspect ratio {aspect:.3f}, wanted {ASPECT}")
-    print(f"Outline: {name} {(ux - lx) / micron:.2f} x {(uy - ly) / micron:.2f} um, aspect {aspect:.3f}")
+# FOOTPRINT
+# The footprint DEF is read by OpenROAD's own DEF reader into a database of its own. FLOW_FOOTPRINT names
+# another copy of it, so that the check can be seen to fail on one.
+footprint = environment.get("FLOW_FOOTPRINT") or environment.get("FOOTPRINT_DEF", "")
+if not os.path.isfile(footprint):
+    print(f"FAIL floorplan: no footprint {footprint!r}")
+    sys.exit(1)
+with open(footprint) as text:
+    footprint_text = text.read()
+footprint_database = odb.dbDatabase.create()
+for lef in [environment["TECH_LEF"]] + environment["SC_LEF"].split():
+    odb.read_lef(footprint_database, lef)
+if odb.read_def(footprint_database.getTech(), footprint) is None:
+    print(f"FAIL floorplan: OpenROAD cannot read {footprint}")
+    sys.exit(1)
+reference = footprint_database.getChip().getBlock()
+declared = re.search(r"^PINS (\d+) ;", footprint_text, re.M)
+check(reference.getDbUnitsPerMicron() == micron, f"the footprint has {reference.getDbUnitsPerMicron()} units a micron")
+check(len(reference.getRows()) == len(re.findall(r"^ROW ", footprint_text, re.M)) > 0,
+      f"{len(reference.getRows())} rows read from the footprint's {len(re.findall(r'^ROW ', footprint_text, re.M))}")
+check(declared is not None and len(reference.getBTerms()) == int(declared.group(1)),
+      f"{len(reference.getBTerms())} pins read from the footprint, which declares {declared and declared.group(1)}")
+
+# The core is the bounding box of the rows on both sides, as the sign-off frozen check takes it.
+die, core = box(block.getDieArea()), rows_box(block)
+for name, area_box, wanted in (("die", die, box(reference.getDieArea())), ("core", core, rows_box(reference))):
+    check(area_box == wanted, f"{name} {microns(area_box)} um, the footprint's {microns(wanted)} um")
+    if area_box:
+        lx, ly, ux, uy = area_box
+        print(f"Footprint: {name} {(ux - lx) / micron:.2f} x {(uy - ly) / micron:.2f} um from ({lx / micron:.3f}, "
+              f"{ly / micron:.3f}), {'equal to' if area_box == wanted else 'unlike'} the footprint's")
+core = core or die
+
+pins, footprint_pins = signal_pins(block), signal_pins(reference)
+differences = [f"{name} only in the footprint" for name in sorted(set(footprint_pins) - set(pins))]
+differences += [f"{name} only in the database" for name in sorted(set(pins) - set(footprint_pins))]
+differences += [f"{name} {shapes(pins[name])}, the footprint's {shapes(footprint_pins[name])}"
+                for name in sorted(set(pins) & set(footprint_pins)) if pins[name] != footprint_pins[name]]
+differences += [f"{name} has no shape" for name in sorted(pins) if not pins[name]]
+check(bool(footprint_pins), "the footprint holds no signal pin")
+check(not differences, f"{len(differences)} signal pins differ from the footprint, first: {'; '.join(differences[:6])}")
+equal = sum(1 for name in pins if pins[name] and pins[name] == footprint_pins.get(name))
+print(f"Footprint: {equal} of {len(pins)} signal pins equal in layer and box to the footprint's {len(footprint_pins)}")
 
 # STARTING UTILIZATION
-# The synthesized netlist is read without its ABC buffers, which the flow removes before sizing the core. A
+# The synthesized netlist is read without its ABC buffers, which the flow removes at the floorplan. A
 # buffer is a Liberty cell with one input whose output function is that input.
 buffers = set()
 for library in environment["LIB_FILES"].split():
@@ -91,11 +157,12 @@ for inst in synthesized.getInsts():
         cell_area += area
 core_area = (core[2] - core[0]) * (core[3] - core[1])
 utilization = (cell_area + macro_area) / core_area
-check(abs(utilization - UTILIZATION) < 0.01, f"starting utilization {100 * utilization:.1f}%, wanted {100 * UTILIZATION:.0f}%")
+check(utilization <= UTILIZATION, f"starting utilization {100 * utilization:.1f}%, above the {100 * UTILIZATION:.0f}% ceiling")
 print(f"Utilization: {100 * utilization:.1f}% at the start ({cell_area / micron**2:.0f} um2 of cells, "
-      f"{macro_area / micron**2:.0f} um2 of macros)")
-placed_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts())
-print(f"Utilization: {100 * placed_area / core_area:.1f}% placed, with scan flops and buffers")
+      f"{macro_area / micron**2:.0f} um2 of macros over {core_area / micron**2:.0f} um2 of core), ceiling {100 * UTILIZATION:.0f}%")
+placed_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()
+                  if not inst.getMaster().getName().startswith(("sg13g2_fill", "sg13g2_decap")))
+print(f"Utilization: {100 * placed_area / core_area:.1f}% placed, with scan flops and buffers, fill and decap left out")
 
 # MACROS
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
@@ -128,6 +195,101 @@ if len(spectrum) == 2 and len(correlation) == 4:
     check(core[0] < box(above)[0] < rows_east, "the spectrum banks do not start inside the band between the rows")
     print(f"Macro: spectrum channel {(box(above)[1] - box(below)[3]) / micron:.1f} um, "
           f"starting {(box(above)[0] - core[0]) / micron:.1f} um from the west core edge")
+
+# PLACEMENT REGIONS
+# The floorplan script's regions, taken from the banks as placed: the west band west of the banks' halo, the
+# channel between the banks and their halos, and the rest east. Each region's free area is its rows'. The
+# starting density plans the synthesized cells of each unit there, as the floorplan script does, with the
+# cells that reach no named register spread by free area. The placed density counts the cells of this
+# database by their centres, fill and decap left out.
+def unit_regions(netlist):
+    """{instance name: region} for every cell of a netlist, by the unit of the nearest named register."""
+    region_of = {}
+    queue = []
+    for inst in netlist.getInsts():
+        if inst.getMaster().isBlock():
+            continue
+        unit = re.split(r"[./]", inst.getName())[0]
+        for region, names in UNITS.items():
+            if any(name in unit for name in names):
+                region_of[inst.getName()] = region
+                queue.append(inst)
+    for region, names in UNITS.items():
+        for name in names:
+            check(any(name in re.split(r"[./]", inst)[0] for inst in region_of), f"no cell of the unit {name}")
+    while queue:
+        following = []
+        for inst in queue:
+            for iterm in inst.getITerms():
+                net = iterm.getNet()
+                if net is None or net.isSpecial() or len(net.getITerms()) > 32:
+                    continue
+                for other in net.getITerms():
+                    neighbour = other.getInst()
+                    if neighbour.getName() not in region_of and not neighbour.getMaster().isBlock():
+                        region_of[neighbour.getName()] = region_of[inst.getName()]
+                        following.append(neighbour)
+        queue = following
+    return region_of
+
+
+if len(spectrum) == 2:
+    bank_a, bank_b = sorted(spectrum, key=lambda inst: -box(inst)[1])
+    west_end, east_start = box(bank_a)[0] - halo, box(bank_a)[2] + halo
+    channel_low, channel_high = box(bank_b)[3], box(bank_a)[1]
+
+    def region_at(x, y):
+        if x < west_end:
+            return "west"
+        return "channel" if x < east_start and channel_low <= y < channel_high else "east"
+
+    free = dict.fromkeys(UNITS, 0)
+    for row in block.getRows():
+        lx, ly, ux, uy = box(row)
+        for start, end in ((lx, min(ux, west_end)), (max(lx, west_end), min(ux, east_start)), (max(lx, east_start), ux)):
+            if end > start:
+                free[region_at(start, ly)] += (end - start) * (uy - ly)
+
+    planned = dict.fromkeys(UNITS, 0)
+    spread = 0
+    region_of = unit_regions(synthesized)
+    for inst in synthesized.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getName() in buffers:
+            continue
+        area = master.getWidth() * master.getHeight()
+        if inst.getName() in region_of:
+            planned[region_of[inst.getName()]] += area
+        else:
+            spread += area
+
+    placed = dict.fromkeys(UNITS, 0)
+    unplaced = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getName().startswith(("sg13g2_fill", "sg13g2_decap")):
+            continue
+        if not inst.isPlaced():
+            unplaced += 1
+            continue
+        lx, ly, ux, uy = box(inst)
+        placed[region_at((lx + ux) // 2, (ly + uy) // 2)] += master.getWidth() * master.getHeight()
+
+    check(unplaced == 0, f"{unplaced} cells are not placed, so the placed densities leave them out")
+    total_free = sum(free.values())
+    for region in UNITS:
+        if free[region] == 0:
+            failures.append(f"region {region} has no free row area")
+            continue
+        start = (planned[region] + spread * free[region] / total_free) / free[region]
+        density = placed[region] / free[region]
+        print(f"Region: {region:8s} free {free[region] / micron**2:9.0f} um2, starting density {100 * start:5.1f}%, "
+              f"placed density {100 * density:5.1f}%, ceiling {100 * REGION_DENSITY:.0f}%")
+        check(start <= REGION_DENSITY, f"region {region} planned at {100 * start:.1f}% at the start, above {100 * REGION_DENSITY:.0f}%")
+        check(density <= REGION_DENSITY, f"region {region} placed at {100 * density:.1f}%, above {100 * REGION_DENSITY:.0f}%")
+    print(f"Region: {spread / micron**2:.0f} um2 of synthesized cells reach no named register")
+else:
+    failures.append("the placement regions cannot be found without both spectrum banks")
 
 # KEEP-OUTS
 for row in block.getRows():

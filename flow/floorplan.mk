@@ -1,7 +1,9 @@
 # FLOORPLAN
+# The die, the core and the signal pins are release 1.2's, read from the committed footprint DEF
+# (flow/footprint.py wrote it), so that either grade drops into the same SoC floorplan.
+export FOOTPRINT_DEF = $(FLOW_DIR)/ouse_acq_footprint.def
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
-export OUTLINE_ASPECT = 1.4
-export OUTLINE_UTILIZATION = 0.53
+export FOOTPRINT_TCL = $(FLOW_DIR)/footprint_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_HALO = 20

@@ -16,9 +16,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
 # A stage is run again only when the content of its inputs or of an earlier stage's inputs changes.
 FLOW_SYNTH_INPUTS = $(FLOW_SCRIPTS)/config.mk $(FLOW_SCRIPTS)/synth.mk $(FLOW_RTL)
 FLOW_FLOORPLAN_INPUTS = $(FLOW_SCRIPTS)/floorplan.mk $(FLOW_SCRIPTS)/outline.tcl $(FLOW_SCRIPTS)/scan.tcl \
+  $(FLOW_SCRIPTS)/ouse_acq_footprint.def $(FLOW_SCRIPTS)/footprint_pins.tcl \
   $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/tracks.tcl $(FLOW_SCRIPTS)/layers.tcl \
   $(wildcard $(FLOW_PROJECT)/constraints/*.sdc)
-FLOW_GLOBAL_PLACE_INPUTS = $(FLOW_SCRIPTS)/place.mk $(FLOW_SCRIPTS)/pins.tcl $(FLOW_SCRIPTS)/supplies.tcl
+FLOW_GLOBAL_PLACE_INPUTS = $(FLOW_SCRIPTS)/place.mk $(FLOW_SCRIPTS)/supplies.tcl
 FLOW_PLACE_INPUTS = $(FLOW_SCRIPTS)/place.mk $(FLOW_SCRIPTS)/supplies.tcl $(FLOW_SCRIPTS)/spares.tcl
 FLOW_GLOBAL_PLACE_INPUTS += $(FLOW_SCRIPTS)/scan_stitch.tcl
 FLOW_CTS_INPUTS = $(FLOW_SCRIPTS)/cts.mk $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/parasitics.tcl $(FLOW_SCRIPTS)/post_cts.tcl \
@@ -42,6 +43,15 @@ define flow_stage
 	fi
 endef
 
+# FOOTPRINT
+# The committed footprint DEF (die, rows and pins of release 1.2) is written by flow/footprint.py from release
+# 1.2's final database, which commit 7808abd builds (make signoff-eco1, variant rev12):
+#   make footprint FOOTPRINT_SOURCE=PATH/rev12/6_final.odb
+.PHONY: footprint
+footprint:
+	@test -s "$(FOOTPRINT_SOURCE)" || { echo "FOOTPRINT_SOURCE must name release 1.2's 6_final.odb" >&2; exit 1; }
+	openroad -python -exit $(FLOW_SCRIPTS)/footprint.py $(FOOTPRINT_SOURCE) $(FLOW_SCRIPTS)/ouse_acq_footprint.def
+
 .PHONY: synth floorplan global_place place flow-ci cts global_route route finish views pictures eco
 
 # Synthesis reads only the core period from the constraints. The flow SDC is copied in at the floorplan
@@ -55,9 +65,11 @@ floorplan: synth
 	$(call flow_stage,floorplan,synth,$(FLOW_FLOORPLAN_INPUTS),$(shell openroad -version),$(FLOW_RESULTS)/2_floorplan.odb,\
 	  cp constraints/ouse_acq_flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc && $(ORFS) do-1_synth do-floorplan)
 
+# The pins are the footprint's, placed at the floorplan, so the pin placer is left out: it would move them.
 global_place: floorplan
-	$(call flow_stage,global_place,floorplan,$(FLOW_GLOBAL_PLACE_INPUTS),,$(FLOW_PLACED),\
-	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call flow_stage,global_place,floorplan,$(FLOW_GLOBAL_PLACE_INPUTS),pins=footprint,$(FLOW_PLACED),\
+	  $(ORFS) do-3_1_place_gp_skip_io && cp $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_RESULTS)/3_2_place_iop.odb \
+	  && $(ORFS) do-3_3_place_gp)
 
 place: global_place
 	$(call flow_stage,place,global_place,$(FLOW_PLACE_INPUTS),,$(FLOW_RESULTS)/3_place.odb,\
@@ -68,8 +80,15 @@ flow-ci: global_place
 	@cd $(FLOW_PROJECT) && status=0; \
 	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/check_setup.tcl RUN_LOG_NAME_STEM=check_setup FLOW_CHECKED=$(FLOW_PLACED) || status=1; \
 	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan FLOW_CHECKED=$(FLOW_PLACED) || status=1; \
-	signoff run signoff/ouse_acq.toml --early $(FLOW_PLACED_PATH) || status=1; \
+	signoff run signoff/ouse_acq_g8.toml --early $(FLOW_PLACED_PATH) || status=1; \
 	exit $$status
+
+# PLACED TRIAL
+# The worst setup paths by unit on the placed database, at the slow corner with ideal clocks.
+.PHONY: placed-paths
+placed-paths: place
+	cd $(FLOW_PROJECT) && $(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/placed_paths.tcl RUN_LOG_NAME_STEM=placed_paths \
+	  PLACED_ODB=$(FLOW_RESULTS)/3_place.odb
 
 # CLOCK TREE TO GDS
 cts: place

@@ -1,8 +1,5 @@
 # PLACEMENT
-export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
-# Pins stand four tracks apart. Global routing gives Metal3 half its tracks, so a bus at two tracks would take
-# every Metal3 track at the edge (run d1: 94 rounds to clear overflow).
-export PLACE_PINS_ARGS = -min_distance 4 -min_distance_in_tracks
+# The pins come from the footprint at the floorplan (FOOTPRINT_TCL), so the flow's pin placement is skipped.
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

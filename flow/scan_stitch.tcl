@@ -1,3 +1,11 @@
+# FIRST POSITIONS
+# The footprint places every pin at the floorplan, so the flow skips its global placement without pins. The
+# chains are stitched by location, so that placement is run here, as the flow would have run it.
+log_cmd global_placement -skip_io -density [place_density_with_lb_addon] \
+  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+  -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+  {*}[env_var_or_empty GLOBAL_PLACEMENT_ARGS]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

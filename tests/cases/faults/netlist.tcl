@@ -11,11 +11,7 @@ foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
 }
 
 # SYNTHESIZED NETLIST IN PLACE OF THE LAYOUT
-# The base flow's by default; the revision's fault passes its own folders.
-set variants build/flow/results/ihp-sg13g2/ouse_acq
-set synthesized [expr {[info exists ::env(FAULT_SYNTH)] ? $::env(FAULT_SYNTH) : "$variants/base"}]
-set layout [expr {[info exists ::env(FAULT_LAYOUT)] ? $::env(FAULT_LAYOUT) : "$variants/eco3"}]
-read_verilog $synthesized/1_2_yosys.v
+read_verilog build/flow/results/ihp-sg13g2/ouse_acq/base/1_2_yosys.v
 link_design ouse_acq
-file mkdir $layout
-write_db $layout/6_final.odb
+file mkdir build/flow/results/ihp-sg13g2/ouse_acq/eco3
+write_db build/flow/results/ihp-sg13g2/ouse_acq/eco3/6_final.odb
