@@ -307,6 +307,81 @@ The layout rows name the change runs in ``runs/release_1_2.rst``.
      - mapping report and scan cost in ``runs/release_1_2.rst``; the scan
        shift check on the revision's layout with release 1.1's chain list
 
+Release 2.0
+-----------
+
+The plan of release 2.0, the grade -8 part at 163.68 MHz (6.109 ns) in release
+1.2's footprint, was read against the requirements, the released RTL, the
+specification's budgets, the kit's SRAM timing and the flow's tree stage. Its
+rows are numbered R16 to R19. From release 2.0 on, interface revision 1.2 is
+written in ``rtl/`` itself: ``eco/rev12.patch`` and the metal-only stage left
+main with it, and every planted fault, the four flag faults among them,
+patches ``rtl/`` directly. The sign-off configuration is
+``signoff/ouse_acq_g8.toml``. The runs named are in ``runs/release_2_0.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16
+     - The worst path of release 1.1 ends at ``hold_energy``, the one-cycle
+       running maximum of bin ``k + 16`` in the search, fed by lane 1's energy
+       register. It is a loop, so no register can be added in it, and the
+       spare latency cycle cannot go to every combiner stage as well.
+     - high
+     - The list insertion takes two stages, which uses the spare cycle: both
+       bins reach the list at cycle 17. Every other combiner and search stage
+       over the 4.56 ns budget is rebalanced within its cycles, and the
+       transform's stages are split freely. If the loop missed at placement,
+       the lane energies would be registered beside it and the best-pattern
+       register moved to cycle 16.
+     - placed trials with the worst paths by unit (``runs/g8_t*_placed.txt``);
+       the RTL latency assertion (bound 18) in every bench run; fault
+       ``list_latency_stage`` (bin ``k + 16`` at cycle 19), caught by it
+   * - R17
+     - The correlation SRAMs and their input registers run on the ungated
+       ``clk_core``; only their capture flops are on ``clk_fft``. Tapping the
+       gated branch would lose every write made while the transform's gate is
+       closed.
+     - medium
+     - The spectrum banks tap ``clk_spec`` and the correlation SRAMs the
+       ungated ``clk_core``, each 0.4 to 0.6 ns ahead of its capture flops at
+       the slow corner, on a tree buffer with a free fanout slot or a tap
+       buffer of its own.
+     - the own SRAM clock check (source and lead per SRAM), seen to fail on a
+       correlation SRAM hung on ``clk_fft``; sign-off gatesim on the final
+       netlist with loads after idle; sign-off setup and hold
+   * - R18
+     - The frozen check reads the start DEF and takes the core from its rows,
+       so a DEF of die and pins alone reads the core as the die and fails the
+       outline on every layout. The check also skips supply pins, so the
+       TopMetal1 pins that the SoC's straps land on would not be held.
+     - medium
+     - The committed footprint DEF holds die area, rows and pins (signal and
+       supply) with no components or nets. The supply pins are compared with
+       it by an own check.
+     - sign-off frozen check (pins, pin order, outline, ports) on
+       ``ouse_acq_g8``; ``make check-supply-pins``, seen to fail on a moved
+       strap pin (``make check-supply-pins-bad``)
+   * - R19
+     - The specification sizes the outline at 53% starting utilization, and
+       the floorplan check held that one figure, while release 2.0 adds
+       pipeline registers and upsizing in release 1.2's outline, with the
+       channel near its 70% ceiling and no room to widen.
+     - medium
+     - Release 2.0 is the grade -8 part only and keeps release 1.2's
+       footprint. The floorplan reads its outline from the footprint DEF,
+       reports the starting utilization against it with a ceiling of 57%,
+       and holds every region to 70%.
+     - the floorplan check on the 2.0 netlist (footprint equal, utilization
+       and region densities), seen to fail on a die 1 um wider; global
+       routing without overflow; the congestion map in ``runs/``
+
 Cases that held
 ---------------
 

@@ -7,8 +7,10 @@ every 20 ms segment at each of the 20 bit-edge positions, combines the four
 segments of each 80 ms window under all eight data-sign patterns, and keeps the
 four strongest (offset, edge, bin, pattern, energy) tuples. It is one flat
 IHP SG13G2 block with six SRAM macros and about 31,000 placed cells. The core
-clock ``clk_core`` runs at 143.22 MHz (6.982 ns) and the result port at the
-100 MHz fabric clock ``clk_fab``.
+clock ``clk_core`` runs at 163.68 MHz (6.109 ns, speed grade -8) and the result
+port at the 100 MHz fabric clock ``clk_fab``. Release 1.2 is the grade -7 part
+with the same function and footprint, and runs ``clk_core`` at 143.22 MHz
+(6.982 ns).
 
 What is seen at the ports is specified in the Ouse-ACQ interface note. This
 document gives the architecture, the exact arithmetic and the budgets that the
@@ -109,8 +111,8 @@ samples into the transform. Sample ``n`` of segment ``s`` leaves at job cycle
 At 256 cycles the samples go out in the first 128 cycles and the transform
 idles for the rest.
 
-The transform has a fixed latency ``FFT_LATENCY`` (a localparam of
-``seg_fft``) from input index 0 to output index 0 of a frame. Its output is
+The transform has a fixed latency ``FFT_LATENCY`` of 45 cycles (a localparam
+of ``seg_fft``) from input index 0 to output index 0 of a frame. Its output is
 written to spectrum bank ``j mod 2``. At each odd output index the pair (bin
 ``k``, bin ``k + 16``) is written as one word at address ``16s + k``. Once the
 64 words of job ``j`` are in, the reader takes them from that bank in 16 slots
@@ -148,12 +150,12 @@ result is in the fabric buffer. The drain of the previous candidate therefore
 never delays it while ``FFT_LATENCY`` stays below about 790 cycles.
 
 The steady-state period is 160 jobs of 128 cycles plus 1,025 load cycles, which
-is 21,505 cycles or about 6,660 candidates per second. The store is in fact
-free 12 cycles before the end of job 159, because the last 12 samples are
-zeros. The header register, the load pipeline and the start decision add a few
-cycles. The bench figure ``candidate_cycles`` from ``test=workload``
-therefore lands within a few cycles of 21,505. The specification's limit is
-21,700 (6,600 per second).
+is 21,505 cycles or about 7,610 candidates per second (6,660 at grade -7). The
+store is in fact free 12 cycles before the end of job 159, because the last 12
+samples are zeros. The header register, the load pipeline and the start
+decision add a few cycles. The bench figure ``candidate_cycles`` from
+``test=workload`` therefore lands within a few cycles of 21,505. The specification's limit is
+21,700 cycles (7,540 candidates per second, 6,600 at grade -7).
 
 Back-pressure works through the same rules. A DUMPS header is accepted only
 when the store is free and the length-error slot is empty, and a loaded
@@ -354,14 +356,18 @@ The tie rules and the processing order are stated in the interface note
   several patterns of a bin are evaluated in one cycle (two lanes a bin at
   ``LANES`` = 4 take patterns ``2c`` and ``2c + 1`` in cycle ``c``), the lowest
   wins a tie among them.
-* The list offers tuples in the order offset, edge, word ``k``, with bin
-  ``k`` one cycle before bin ``k + 16``.
+* The list is offered tuples in the order offset, edge, word ``k``. Bins ``k``
+  and ``k + 16`` of a word are offered together, and bin ``k`` counts as the
+  earlier one.
 * A tuple whose ``EDGE_MASK`` bit ``e`` or ``BIN_MASK`` bit ``k`` (from the
   search set) is clear is not offered.
-* For each entry ``i`` the list forms ``take_i = !valid_i or E > energy_i``.
-  The tuple is inserted at the first ``i`` with ``take_i`` set, the entries
-  below shift down and entry 3 drops out. With no ``take_i`` it is discarded.
-  Valid entries are always contiguous from entry 0.
+* The first insertion stage forms, for each entry ``i`` and each of the two
+  tuples, ``take_i = !valid_i or E > energy_i``, and compares the two tuples.
+  The second places each tuple at the first ``i`` with ``take_i`` set, below
+  bin ``k`` unless bin ``k + 16`` is strictly greater, shifts the entries
+  below down and drops what falls past entry 3. A tuple with no ``take_i`` is
+  discarded. The result equals inserting bin ``k`` and then bin ``k + 16``
+  one at a time, and valid entries are always contiguous from entry 0.
 * The list is cleared when a candidate's first job starts.
 
 Clocks and clock gates
@@ -483,7 +489,7 @@ Minimum reset length
      - hold the pin low across at least one clean sampling edge of the other
        clock, one period plus the flop's setup and hold window (about 0.4 ns,
        kit) plus the pulse shrink along the reset wire (0.2 ns, estimate)
-     - ``rst_core_n`` 10.6 ns on ``clk_fab``, ``rst_fab_n`` 7.6 ns on
+     - ``rst_core_n`` 10.6 ns on ``clk_fab``, ``rst_fab_n`` 6.7 ns on
        ``clk_core``
    * - four-phase handshake
      - leave request and acknowledge both low before the next beat. The side
@@ -543,7 +549,7 @@ We use a four-phase handshake because its idle state, request and acknowledge
 both low, is also the reset state of each side. A two-phase toggle would leave
 the two sides with unequal toggles after a reset of one side and produce a
 phantom beat. A beat takes two round trips through the synchronizers, about 70
-to 110 ns, so a packet crosses in about 50 to 80 core cycles (estimate), well
+to 110 ns, so a packet crosses in about 60 to 90 core cycles (estimate), well
 under 1% of the candidate period.
 
 Revision 1.2
@@ -551,10 +557,9 @@ Revision 1.2
 
 Interface revision 1.2 adds the configuration-error flag, which a register
 write to an unused address sets and bit 18 of beat 0 reports (interface note,
-section Configuration-error flag). The RTL of the revision is release 1.1's
-with one patch, ``eco/rev12.patch``, which ``make eco-rtl`` applies to a copy
-in ``build/eco1/rtl``. It adds four registers, all on the ungated ``clk_core``
-and cleared by ``rst_core_n``.
+section Configuration-error flag). The RTL carries the revision. It adds four
+registers to release 1.1's, all on the ungated ``clk_core`` and cleared by
+``rst_core_n``.
 
 .. list-table::
    :header-rows: 1
@@ -598,8 +603,8 @@ flag says nothing about that case. The same section corrects release 1.1's
 statement on cut packets for both revisions.
 
 The bench checks bit 18 of every result when it is built with
-``OUSE_REV_1_2`` defined (``REV=1.2 tb/run.sh``), and the model case
-``config_error`` is generated at revision 1.2.
+``OUSE_REV_1_2`` defined, as ``tb/run.sh`` and sign-off build it, and the
+model case ``config_error`` is generated at revision 1.2.
 
 Modes and scan
 --------------
@@ -614,7 +619,7 @@ Modes and scan
    * - func
      - 0
      - 0
-     - ``clk_core`` 6.982 ns, ``clk_fab`` 10 ns
+     - ``clk_core`` 6.109 ns, ``clk_fab`` 10 ns
    * - shift
      - 1
      - 1
@@ -925,26 +930,42 @@ SRAM read
    * - Item
      - ns
    * - period
-     - 6.982
-   * - clock to ``A_DOUT``, 64x64 at the slow corner, clock slew to 0.19 ns,
-       load to 34 fF (kit, with 256x32 up to 0.03 ns faster)
-     - 5.30
+     - 6.109
+   * - clock to ``A_DOUT`` at the slow corner, clock slew to 0.19 ns, load to
+       34 fF, 64x64 at the top of the range and 256x32 up to 0.03 ns faster
+       (kit)
+     - 5.13 to 5.30
    * - 5% late derate
-     - 0.27
+     - 0.26 to 0.27
    * - wire from the pin to the capture flop
      - 0.05
    * - capture flop setup, ``sg13g2_sdfrbp_1`` (kit)
      - 0.38
    * - setup uncertainty
      - 0.21
-   * - clock path after the common point
-     - 0.02
+   * - OCV on the clock paths after the common point
+     - 0.15
+   * - slack with the SRAM and its capture flop at the same clock latency
+     - -0.25 to -0.07
+   * - SRAM clock ahead of its capture flops at the slow corner
+     - 0.4 to 0.6
    * - slack
-     - 0.76
+     - 0.15 to 0.53
 
-``A_DOUT`` therefore goes straight into a flop at the pin, with no logic, and
-that flop is clocked no earlier than the SRAM. At the fast corner the clock to
-``A_DOUT`` is 1.85 to 1.94 ns (kit).
+At 6.109 ns the read misses if the SRAM is clocked with its capture flops, so
+the clock tree taps each SRAM 0.4 to 0.6 ns ahead of them at the slow corner,
+about one tree level. Where no tree buffer with a free fanout slot falls in
+that window, the SRAM gets a tap buffer of its own. The spectrum banks tap the
+spec gate's output (``clk_spec``) ahead of the spectrum capture flops. The
+correlation SRAMs tap the ungated ``clk_core`` ahead of their capture flops on
+the fft gate, never a point of the gated branch, because they are written
+while that gate is closed. Timing uses propagated clocks, with no ideal
+latency in the constraints. At 6.982 ns (grade -7) the same read had 0.76 ns
+with the SRAM and its flops on one tree buffer.
+
+``A_DOUT`` goes straight into a flop at the pin, with no logic. At the fast
+corner the clock to ``A_DOUT`` is 1.85 to 1.94 ns (kit), so the lead leaves
+the capture flops more than 1 ns of hold (estimate).
 
 SRAM inputs
 ~~~~~~~~~~~
@@ -974,13 +995,15 @@ SRAM inputs
      - -0.25 to 0.59
 
 Note that the slow corner binds hold here. A launching flop gives about 0.32 ns
-of clock-to-Q with early derate, so a 64x64 data pin needs about 0.84 ns more
-at the slow corner and about 0.33 ns at the fast one. One
+of clock-to-Q with early derate, so with the SRAM clocked together with its
+launching flops a 64x64 data pin needs about 0.84 ns more at the slow corner
+and about 0.33 ns at the fast one. The SRAM clock's lead of 0.4 to 0.6 ns
+(SRAM read) brings the slow figure down to about 0.24 to 0.44 ns. One
 ``sg13g2_dlygate4sd3_1`` gives about 0.64 ns slow and 0.32 ns fast (kit), so
-the flow adds about two delay cells a pin. With 318 timed input pins that is
-about 640 cells, and about 700 with the ports and shift paths (estimate). The
-inputs come from rising-edge flops and their setup slack is above 3 ns even
-with the delay cells.
+the flow adds about one delay cell a pin. With 318 timed input pins that is
+about 320 cells, and about 380 with the ports and shift paths (estimate). The
+inputs come from rising-edge flops, so the lead comes off their setup slack,
+which stays above 3 ns with the delay cells (estimate).
 
 Stage depth
 ~~~~~~~~~~~
@@ -991,11 +1014,11 @@ Stage depth
    * - Item
      - ns
    * - period
-     - 6.982
+     - 6.109
    * - setup uncertainty
      - -0.21
    * - 5% of the period kept at placement
-     - -0.35
+     - -0.31
    * - clock to Q, ``sg13g2_sdfrbp_1`` at 20 fF with 5% derate (kit)
      - -0.50
    * - setup, ``sg13g2_sdfrbp_1`` (kit)
@@ -1003,23 +1026,44 @@ Stage depth
    * - OCV on the clock paths after the common point
      - -0.15
    * - left for logic and wire
-     - 5.39
+     - 4.56
 
-That is 5.13 ns at the slow corner's own delays, about 21 levels of
-``sg13g2_xor2_1`` (0.24 ns at 10 fF, kit) or 34 of ``sg13g2_nand2_1``
-(0.15 ns). We plan the deep arithmetic at:
+That is 4.34 ns at the slow corner's own delays, about 18 levels of
+``sg13g2_xor2_1`` (0.24 ns at 10 fF, kit) or 28 of ``sg13g2_nand2_1``
+(0.15 ns). At 6.982 ns (grade -7) it was 5.39 ns. We plan the deep arithmetic
+at:
 
-* the complex multiplier in three stages (partial products and first
-  compression, final compression and add, the sum of two products with
-  ``R_15``)
-* each 45 degree rotator (constant, canonical signed digit) in two
+* the complex multiplier in four stages (partial products and first
+  compression, final compression and add, the sum of the two products in
+  carry-save form added in three column groups with no carry between them, and
+  the join of the groups with ``R_15``)
+* the transform's 45 degree rotator in three (quarter turn and pre-add, the
+  terms in carry-save form added in three column groups, and the join with the
+  rounding), and each 45 degree rotator of the combiner (constant, canonical
+  signed digit) in two
 * each 19-bit squarer in three, the sum of squares in the last
 * the best-pattern compare-and-select on a 38-bit energy with its index in one
-  (about 2.5 ns, estimate)
-* the list insertion, four 38-bit compares in parallel and the shift, in one
+  (about 2.5 ns, estimate). This is a one-cycle loop, which cannot take a
+  register, so ``search_best`` is placed against the combiner's energy
+  registers. If the wire from them still does not fit, each lane's energy is
+  registered again beside ``search_best`` and the best-pattern register moves
+  from cycle 15 to 16 (Latency to the running maximum).
+* the list insertion in two, first the compares of bins ``k`` and ``k + 16``
+  against each other and against the four entries, then the selection of the
+  new four
 
-Every stage keeps at least 5% of the period at placement, at the slow corner,
-with scan flops, clock gates, OCV and uncertainty.
+Synthesis maps adders for area against the full period at the typical corner,
+so they come out as ripple carry and a stage is about as deep as its longest
+carry chain. The transform's rounding sums are therefore added in column groups
+of at most eight bits above the rounding point, with no carry between them, and
+joined in the next stage. This raised ``FFT_LATENCY`` from 43 to 45 cycles.
+
+The transform's stages may be split freely, because its latency only needs to
+stay below about 790 cycles (Schedule). A stage of the combiner or the search
+that exceeds 4.56 ns is rebalanced within its existing cycles, because the
+latency table's one spare cycle is kept for the lane energy registers. Every stage keeps at least 5% of the
+period at placement, at the slow corner, with scan flops, clock gates, OCV and
+uncertainty.
 
 Latency to the running maximum
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1044,18 +1088,26 @@ registers. It is fixed because nothing after the spectrum read stalls.
    * - 12 to 14
      - squarers, the last pattern's three stages
    * - 15
-     - best-pattern register
+     - best-pattern register of each bin
    * - 16
-     - list takes bin ``k``
+     - first insertion stage, compares of both bins
    * - 17
-     - list takes bin ``k + 16``
+     - second insertion stage, list takes bins ``k`` and ``k + 16``
 
-The specification's limit is 18 cycles, so bin ``k + 16`` has one cycle to
-spare. The unit bench of the combiner and search measured 13 and 14 cycles at
-four lanes, 16 and 17 at three (bin ``k`` delayed to match) and 24 and 25 at
-one lane, so one lane fails the latency as well as the throughput. An RTL
-assertion in ``search`` checks both latencies on every word in every bench
-run.
+The specification's limit is 18 cycles. With the lane energies registered
+again beside ``search_best`` (Stage depth), the best-pattern register moves to
+cycle 16 and both bins reach the list at 18, which leaves no cycle to spare.
+The limit stays 18 cycles in either case.
+
+A pair of bins reaches the list once every 8 cycles at ``LANES`` = 2, so the
+second stage always works on entries that the first stage compared. At four
+lanes both bins reach the list three cycles earlier, at 14, at three lanes at
+17 as here, and at one lane eight cycles later, at 25, so one lane fails the
+latency as well as the throughput. An RTL assertion in ``search`` checks on every word in
+every bench run that both bins reach the list exactly at the table's cycle,
+and separately that no word is still outside the list 18 cycles after its
+last read. Another in ``search_list`` checks that no pair and no clear arrive
+while a pair is between the two stages.
 
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1084,11 +1136,11 @@ fanout 8 need about 600 tree buffers (estimate).
 Clock-gate enables
 ~~~~~~~~~~~~~~~~~~
 
-An enable flop at a leaf is clocked about 2.5 ns after the root, and its gate
-about 0.8 ns after. The one-cycle path from the flop to ``GATE`` therefore
-has 6.982 + 0.8 - 2.5 - 0.5 (clock to Q) - 0.30 (``GATE`` setup, kit) - 0.21
-= 4.3 ns, before derate, for the enable wire across up to 1.3 mm. The same
-skew gives its hold check about 2 ns of margin.
+Each enable flop is placed beside its gate, and the gate is clocked about
+0.9 ns before the flop (estimate). The one-cycle path from the flop to
+``GATE`` therefore has 6.109 - 0.9 - 0.5 (clock to Q) - 0.30 (``GATE``
+setup, kit) - 0.21 = 4.2 ns, before derate. The same skew gives its hold
+check about 1 ns of margin (estimate).
 
 Ports
 ~~~~~
@@ -1107,12 +1159,12 @@ keeps each register on a port path close to that mean.
    * - ``s_corr_tdata``, ``s_corr_tvalid``, ``s_corr_tlast``
      - ``clk_core``
      - 2.79
-     - 6.982 - 2.79 - 0.21 - 0.38 = 3.60
+     - 6.109 - 2.79 - 0.21 - 0.38 = 2.73
      - one input buffer, then a flop near the west edge
    * - ``s_corr_tready``
      - ``clk_core``
      - 2.79
-     - 6.982 - 2.79 - 0.21 = 3.98
+     - 6.109 - 2.79 - 0.21 = 3.11
      - flop output through one buffer
    * - ``m_res_tdata``, ``m_res_tvalid``, ``m_res_tlast``
      - ``clk_fab``

@@ -75,6 +75,24 @@ proc cluster_origin {column row core bin site_width row_height cluster_width} {
   return [list $x $y]
 }
 set geometry [list $core [expr {$bin_um * $dbu}] $site_width $row_height $cluster_width]
+# A free bin also needs rows under both of its cluster rows: the strip east of spectrum bank 1 is clear of
+# macros and halos but has none.
+set row_spans [dict create]
+foreach site_row [$block getRows] {
+  set row_box [$site_row getBBox]
+  dict lappend row_spans [$row_box yMin] [list [$row_box xMin] [$row_box xMax]]
+}
+proc row_holds {row_spans y x width} {
+  if {![dict exists $row_spans $y]} {
+    return 0
+  }
+  foreach span [dict get $row_spans $y] {
+    if {[lindex $span 0] <= $x && $x + $width <= [lindex $span 1]} {
+      return 1
+    }
+  }
+  return 0
+}
 set free {}
 for {set column 0} {$column < $columns} {incr column} {
   for {set row 0} {$row < $rows} {incr row} {
@@ -89,7 +107,7 @@ for {set column 0} {$column < $columns} {incr column} {
         break
       }
     }
-    if {$clear} {
+    if {$clear && [row_holds $row_spans $y $x $cluster_width] && [row_holds $row_spans [expr {$y + $row_height}] $x $cluster_width]} {
       lappend free [list $column $row]
     }
   }

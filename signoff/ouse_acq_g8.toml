@@ -189,6 +189,11 @@ fails = "bench"
 patch = "tests/cases/faults/config_error_address_decode.patch"
 fails = "bench"
 
+# Row R16. Two stages added ahead of the list put bin k+16 in it at cycle 19, beyond the latency assertion's bound.
+[[fault]]
+patch = "tests/cases/faults/list_latency_stage.patch"
+fails = "bench"
+
 # Row 5. The crossings check needs no layout, so the patched RTL is synthesized and linked in place of the
 # final database. A synthesized netlist has no scan chains, so the shift mode's item fails on clean RTL too,
 # and the fault names the synchronizer item.

@@ -1,28 +1,13 @@
 #!/usr/bin/env bash
 # Usage: tb/run.sh [PLUSARGS ...]   (one quoted entry per run; default: every run below)
-# BUILD_DIR sets the build folder, RTL_FILES replaces the RTL. REV=1.2 runs interface revision 1.2
-# on build/eco1/rtl (make eco-rtl first) with OUSE_REV_1_2 defined.
+# BUILD_DIR sets the build folder, RTL_FILES replaces the RTL.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-revision=${REV:-1.1}
-case "$revision" in
-  1.1)
-    rtl_dir=rtl
-    defines=()
-    build=${BUILD_DIR:-$root/build/tb}
-    ;;
-  1.2)
-    rtl_dir=build/eco1/rtl
-    defines=(-DOUSE_REV_1_2=1)
-    build=${BUILD_DIR:-$root/build/tb_rev12}
-    ;;
-  *)
-    echo "REV must be 1.1 or 1.2, not $revision" >&2
-    exit 1
-    ;;
-esac
-period_ns=6.982
+rtl_dir=rtl
+defines=(-DOUSE_REV_1_2=1)
+build=${BUILD_DIR:-$root/build/tb}
+period_ns=6.109
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 runs=(

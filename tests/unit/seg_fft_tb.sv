@@ -3,7 +3,7 @@
 
 module seg_fft_tb;
 
-  localparam int LATENCY = 43;
+  localparam int LATENCY = 45;
   localparam int MAX_FRAMES = 1024;
   localparam int MAX_STARTS = MAX_FRAMES + 8;
   localparam int REPORT_LIMIT = 10;
