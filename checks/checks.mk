@@ -1,10 +1,10 @@
 CHECKS_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 CHECKS_PROJECT := $(patsubst %/,%,$(dir $(CHECKS_DIR)))
 
-OWN_CHECKS = check-insertion-delay check-fanout check-floorplan check-supply-pins check-idle-power check-scan-shift \
+OWN_CHECKS = check-insertion-delay check-fanout check-floorplan check-supply-pins check-sram-clocks check-idle-power check-scan-shift \
   check-four-state check-views check-feed-ir check-grid-em check-spares check-decap
 
-.PHONY: own-checks $(OWN_CHECKS) check-views-bad check-supply-pins-bad check-floorplan-bad
+.PHONY: own-checks $(OWN_CHECKS) check-views-bad check-supply-pins-bad check-floorplan-bad check-sram-clocks-bad
 
 # Every check runs even after one has failed, and own-checks fails if any did. Each runs from this file
 # alone, so that own-checks works whichever makefile includes it.
@@ -193,3 +193,24 @@ check-spares:
 check-decap:
 	cd $(CHECKS_PROJECT) && CHECK_ODB=$(CHECK_FINAL_ODB) \
 	  timeout $(CHECK_TIMEOUT) openroad -no_splash -exit -threads $(CHECK_THREADS) $(CHECKS_DIR)/decap.tcl
+
+# SRAM CLOCK SOURCES AND LEADS
+# Each SRAM's clock traced back to its clock gate or port, and its lead over every flop capturing its read
+# data at the slow corner. A routed layout is timed with its extracted slow SPEF; a database from the tree
+# stage is timed on placement estimates with CHECK_SRAM_PARASITICS=estimate.
+CHECK_SRAM_PARASITICS ?= $(CHECK_RESULTS)/views/ouse_acq_slow.spef
+CHECK_SRAM_LEAD_MIN_NS ?= 0.4
+CHECK_SRAM_LEAD_MAX_NS ?= 0.6
+check-sram-clocks:
+	cd $(CHECKS_PROJECT) && CHECK_ODB=$(CHECK_FINAL_ODB) CHECK_PARASITICS=$(CHECK_SRAM_PARASITICS) CHECK_SDC=$(CHECK_SDC) \
+	  CHECK_LEAD_MIN_NS=$(CHECK_SRAM_LEAD_MIN_NS) CHECK_LEAD_MAX_NS=$(CHECK_SRAM_LEAD_MAX_NS) \
+	  timeout $(CHECK_TIMEOUT) openroad -no_splash -exit -threads $(CHECK_THREADS) $(CHECKS_DIR)/sram_clocks.tcl
+
+# The same check on a copy of the database with the first correlation SRAM hung on the transform's gated
+# clock. It passes only when the check fails on that SRAM's clock source.
+check-sram-clocks-bad:
+	@mkdir -p $(CHECK_WORK)/sram_clocks_bad
+	cd $(CHECKS_PROJECT) && CHECK_ODB=$(CHECK_FINAL_ODB) CHECK_BAD_ODB=$(CHECK_WORK)/sram_clocks_bad/bad.odb \
+	  CHECK_PARASITICS=$(CHECK_SRAM_PARASITICS) CHECK_SDC=$(CHECK_SDC) CHECK_THREADS=$(CHECK_THREADS) \
+	  CHECK_TIMEOUT=$(CHECK_TIMEOUT) timeout $(CHECK_TIMEOUT) openroad -no_splash -exit -threads $(CHECK_THREADS) \
+	  $(CHECKS_DIR)/sram_clocks_bad.tcl
