@@ -2,9 +2,9 @@ CHECKS_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 CHECKS_PROJECT := $(patsubst %/,%,$(dir $(CHECKS_DIR)))
 
 OWN_CHECKS = check-insertion-delay check-fanout check-floorplan check-supply-pins check-sram-clocks check-idle-power check-scan-shift \
-  check-four-state check-views check-feed-ir check-grid-em check-spares check-decap
+  check-four-state check-views check-feed-ir check-grid-em check-spares check-decap check-reserves
 
-.PHONY: own-checks $(OWN_CHECKS) check-views-bad check-supply-pins-bad check-floorplan-bad check-sram-clocks-bad
+.PHONY: own-checks $(OWN_CHECKS) check-views-bad check-supply-pins-bad check-floorplan-bad check-sram-clocks-bad check-reserves-bad
 
 # Every check runs even after one has failed, and own-checks fails if any did. Each runs from this file
 # alone, so that own-checks works whichever makefile includes it.
@@ -126,7 +126,7 @@ check-scan-shift:
 
 # FOUR-STATE OUTPUTS
 # Registers named in CHECK_KNOWN_REGISTERS are sampled with the outputs and must be known as well.
-CHECK_KNOWN_REGISTERS ?=
+CHECK_KNOWN_REGISTERS ?= u_ingest.cfg_error_q u_ingest.load_cfg_error u_ingest.slot_cfg_error u_sequencer.search_cfg_error
 check-four-state:
 	cd $(CHECKS_PROJECT) && $(CHECK_PYTHON) $(CHECKS_DIR)/four_state.py --design $(CHECK_DESIGN) \
 	  $(foreach netlist,$(CHECK_FOUR_STATE_NETLISTS),--netlist $(netlist)) \
@@ -214,3 +214,24 @@ check-sram-clocks-bad:
 	  CHECK_PARASITICS=$(CHECK_SRAM_PARASITICS) CHECK_SDC=$(CHECK_SDC) CHECK_THREADS=$(CHECK_THREADS) \
 	  CHECK_TIMEOUT=$(CHECK_TIMEOUT) timeout $(CHECK_TIMEOUT) openroad -no_splash -exit -threads $(CHECK_THREADS) \
 	  $(CHECKS_DIR)/sram_clocks_bad.tcl
+
+# RESERVES
+# Worst setup at slow and hold at fast of the hand-off package at each period, with the capacitance raised
+# and under the kit's newer standard-cell Liberty. It is a measurement and fails only where a figure was not read.
+CHECK_RESERVE_PERIODS ?= 6.109 6.982
+check-reserves:
+	cd $(CHECKS_PROJECT) && $(CHECK_PYTHON) $(CHECKS_DIR)/reserves.py $(CHECK_VIEWS) --periods $(CHECK_RESERVE_PERIODS) \
+	  --threads $(CHECK_THREADS) --timeout $(CHECK_TOOL_TIMEOUT) --work $(CHECK_WORK)/reserves
+
+# The same measurement on a copy of the package without its slow SPEF. It passes only when the measurement
+# fails on that file.
+check-reserves-bad:
+	rm -rf $(CHECK_WORK)/reserves_bad && mkdir -p $(CHECK_WORK)/reserves_bad/package
+	cd $(CHECK_VIEWS) && for file in *; do \
+	  [ $$file = ouse_acq_slow.spef ] || ln -s $(abspath $(CHECK_VIEWS))/$$file $(CHECK_WORK)/reserves_bad/package/ || exit 1; \
+	done
+	cd $(CHECKS_PROJECT) && { $(CHECK_PYTHON) $(CHECKS_DIR)/reserves.py $(CHECK_WORK)/reserves_bad/package \
+	  --work $(CHECK_WORK)/reserves_bad/work; echo "exit $$?"; } > $(CHECK_WORK)/reserves_bad/output.txt 2>&1; \
+	cat $(CHECK_WORK)/reserves_bad/output.txt; \
+	! grep -qx 'exit 0' $(CHECK_WORK)/reserves_bad/output.txt \
+	  && grep -q '^FAIL reserves: no file .*/ouse_acq_slow.spef$$' $(CHECK_WORK)/reserves_bad/output.txt
