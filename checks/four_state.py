@@ -12,17 +12,28 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", action="append", default=[], help="a gate netlist to run as well")
 parser.add_argument("--design", default=os.path.join(PROJECT, "design.json"), help="the design description")
 parser.add_argument("--register", action="append", default=[],
-                    help="a register (instance path, such as u_ingest.cfg_error_q) that must be known after reset")
+                    help="a one-bit register (instance path, such as u_ingest.cfg_error_q) that must be known after reset "
+                         "and leave its reset value at least once")
+parser.add_argument("--testbench", default=os.path.join(CHECKS, "four_state_tb.sv"),
+                    help="the testbench; another one serves to see the check fail")
 parser.add_argument("--work", default=os.path.join(PROJECT, "build/checks/four_state"))
 parser.add_argument("--timeout", type=int, default=600)
 arguments = parser.parse_args()
 
 
+SUMMARY = re.compile(r"four-state: \d+ samples of 3 outputs, \d+ words accepted, \d+ result packets, "
+                     r"(\d+) with the configuration-error flag$")
+REGISTER_SUMMARY = re.compile(r"four-state: register (\S+) unknown at \d+ of \d+ samples, "
+                              r"away from its reset value at (\d+),")
+
+
 def probes(paths):
-    """The testbench's register probes: each register sampled with the outputs, unknown values reported."""
+    """The testbench's register probes: each register sampled with the outputs, unknown values reported, and
+    the samples counted at which it is known and differs from its value at the first sample (in reset)."""
     lines = ["module four_state_registers;", "  int errors = 0;"]
     for index in range(len(paths)):
-        lines += [f"  int unknown_{index} = 0;", f"  logic first_{index};", f"  logic seen_{index} = 1'b0;"]
+        lines += [f"  int unknown_{index} = 0;", f"  int moved_{index} = 0;", f"  logic first_{index};",
+                  f"  logic seen_{index} = 1'b0;"]
     lines += ["", "  task automatic sample(input string edge_name);"]
     for index, (name, path) in enumerate(paths.items()):
         lines += [f"    if (!seen_{index}) begin",
@@ -34,18 +45,21 @@ def probes(paths):
                   "      errors++;",
                   "      if (errors <= 20)",
                   f"        $display(\"%0.3f ns: unknown register: {name} is %b at %s\", $realtime, {path}, edge_name);",
+                  f"    end else if ({path} !== first_{index}) begin",
+                  f"      moved_{index}++;",
                   "    end"]
     lines += ["  endtask", "", "  task automatic summary(input int samples);"]
     for index, (name, path) in enumerate(paths.items()):
-        lines.append(f"    $display(\"four-state: register {name} unknown at %0d of %0d samples, %b after the first reset, "
-                     f"%b at the end\", unknown_{index}, samples, first_{index}, {path});")
+        lines.append(f"    $display(\"four-state: register {name} unknown at %0d of %0d samples, away from its reset value "
+                     f"at %0d, %b after the first reset, %b at the end\", unknown_{index}, samples, moved_{index}, "
+                     f"first_{index}, {path});")
     lines += ["  endtask", "", "endmodule", ""]
     return "\n".join(lines)
 
 
 def main():
     os.makedirs(arguments.work, exist_ok=True)
-    require(arguments.design, *arguments.netlist)
+    require(arguments.design, arguments.testbench, *arguments.netlist)
 
     # MODELS
     # Icarus reads the kit's own four-state cell models, which include the clock gate sg13g2_slgcp_1, and
@@ -93,7 +107,7 @@ def main():
         compile_log = os.path.join(arguments.work, f"{name}.compile.log")
         try:
             run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "four_state_tb", "-o", image,
-                 os.path.join(CHECKS, "four_state_tb.sv"), probe_file, source] + models, compile_log, arguments.timeout)
+                 arguments.testbench, probe_file, source] + models, compile_log, arguments.timeout)
         except CheckError:
             with open(compile_log) as text:
                 unbound = re.findall(r"Unable to bind [\w/]+ `four_state_tb\.dut\.([^']+)'", text.read())
@@ -105,19 +119,39 @@ def main():
         lines = [line for line in output.splitlines() if line.strip() and "$finish called" not in line]
         shown = [line for line in lines if "unknown output" in line][:SHOWN_ERRORS]
         shown += [line for line in lines if "unknown register" in line][:SHOWN_ERRORS]
+        shown += [line for line in lines if "wrong result" in line][:SHOWN_ERRORS]
         for line in shown + [line for line in lines if line.startswith(("four-state:", "FOUR STATE"))]:
             print(f"  {name}: {line}")
         if not lines or lines[-1] != "FOUR STATE PASS" or any("FAIL" in line for line in lines):
-            failures.append(f"{name} (see {log})")
+            failures.append(f"{name}: an output or named register unknown, a wrong result, or no finish (see {log})")
+
+        # FLAG AND REGISTER ACTIVITY
+        # A stimulus that stops setting the flag, or leaves a named register at its reset value, shows nothing
+        # about those bits, so either fails the run.
+        summary = [SUMMARY.fullmatch(line) for line in lines if line.startswith("four-state: ") and "samples of" in line]
+        if len(summary) != 1 or summary[0] is None:
+            failures.append(f"{name}: no summary line with the flagged result count (see {log})")
+        elif int(summary[0].group(1)) == 0:
+            failures.append(f"{name}: no result header with the configuration-error flag set and every bit known "
+                            f"(see {log})")
+        moved = {}
+        for line in lines:
+            match = REGISTER_SUMMARY.match(line)
+            if match:
+                moved[match.group(1)] = int(match.group(2))
+        for register in arguments.register:
+            if register not in moved:
+                failures.append(f"{name}: no summary line for register {register} (see {log})")
+            elif moved[register] == 0:
+                failures.append(f"{name}: register {register} never leaves its reset value (see {log})")
 
     # VERDICT
     if failures:
-        named = f" or one of the {len(arguments.register)} named registers" if arguments.register else ""
-        print(f"FAIL four_state: a control output{named} is unknown after reset, or the run did not finish, on "
-              f"{', '.join(failures)}")
+        print("FAIL four_state: " + "; ".join(failures))
         sys.exit(1)
     named = f" and none of the {len(arguments.register)} named registers" if arguments.register else ""
-    print(f"PASS four_state: no control output{named} unknown after reset on the RTL and {len(arguments.netlist)} netlist(s)")
+    print(f"PASS four_state: no control output{named} unknown after reset, and the configuration-error flag set in a "
+          f"known result header, on the RTL and {len(arguments.netlist)} netlist(s)")
 
 
 try:

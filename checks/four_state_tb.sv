@@ -6,6 +6,9 @@ module four_state_tb;
   localparam realtime FAB_HALF = 5.0;
   localparam realtime RESET_LENGTH = 60.0;  // twice the specification's minimum
   localparam [15:0] TAG = 16'hA5C3;
+  localparam [15:0] TAG_SEARCHED = 16'h3C5A;
+  localparam [15:0] TAG_FLAGGED = 16'h0F1E;
+  localparam int RESULT_WAIT = 24000;  // core cycles, above the 21,505 of one candidate
 
   // PORTS
   logic clk_core = 1'b0;
@@ -79,26 +82,37 @@ module four_state_tb;
       $display("%0.3f ns: unknown output: %s", $realtime, message);
   endtask
 
+  task automatic mismatch(input string message);
+    errors++;
+    $display("%0.3f ns: wrong result: %s", $realtime, message);
+  endtask
+
   always @(posedge clk_core) sample("clk_core rise");
   always @(negedge clk_core) sample("clk_core fall");
   always @(posedge clk_fab) sample("clk_fab rise");
   always @(negedge clk_fab) sample("clk_fab fall");
 
   // RESULT BEATS
+  // A header counts as flagged only when all its 64 bits are known and bit 18 is set.
   int beats = 0;
   int packets = 0;
-  logic [63:0] header = 64'd0;
+  int flagged = 0;
+  logic [63:0] headers [3];
 
   always @(posedge clk_fab) begin
     if (checking && m_res_tvalid === 1'b1 && m_res_tready === 1'b1) begin
       if (^m_res_tdata === 1'bx)
         report($sformatf("m_res_tdata is %h on a valid beat", m_res_tdata));
-      if (beats == 0)
-        header = m_res_tdata;
+      if (beats == 0) begin
+        if (packets < 3)
+          headers[packets] = m_res_tdata;
+        if (^m_res_tdata !== 1'bx && m_res_tdata[18] === 1'b1)
+          flagged++;
+      end
       beats++;
       if (m_res_tlast === 1'b1) begin
         if (beats != 5)
-          report($sformatf("result packet of %0d beats", beats));
+          mismatch($sformatf("result packet of %0d beats", beats));
         packets++;
         beats = 0;
       end
@@ -107,6 +121,7 @@ module four_state_tb;
 
   // SOURCE
   int accepted = 0;
+  logic [31:0] seed = 32'd1;
 
   task automatic send(input logic [31:0] data, input logic last);
     @(negedge clk_core);
@@ -125,6 +140,20 @@ module four_state_tb;
 
   task automatic core_cycles(input int count);
     repeat (count) @(posedge clk_core);
+  endtask
+
+  // Q and I sign-extended to 16 bits each, as the source drives them
+  function automatic logic [31:0] dump(input logic [23:0] value);
+    return {{4{value[23]}}, value[23:12], {4{value[11]}}, value[11:0]};
+  endfunction
+
+  task automatic check_header(input int index, input logic [15:0] tag, input logic [1:0] status,
+                              input logic flag, input logic [2:0] count, input logic [7:0] dropped);
+    logic [63:0] expected;
+    expected = {24'd0, dropped, 5'd0, count, 5'd0, flag, status, tag};
+    $display("four-state: result %0d header %h", index, headers[index]);
+    if (headers[index] !== expected)
+      mismatch($sformatf("result %0d header %h, expected %h", index, headers[index], expected));
   endtask
 
   // SEQUENCE
@@ -169,13 +198,32 @@ module four_state_tb;
     rst_fab_n = 1'b1;
     core_cycles(60);
 
-    if (accepted != 6)
-      report($sformatf("%0d of 6 words accepted", accepted));
-    if (packets != 1)
-      report($sformatf("%0d result packets, expected 1", packets));
-    else if (header[15:0] !== TAG || header[17:16] !== 2'd1 || header[39:32] !== 8'd1)
-      report($sformatf("result header %h, expected tag %h, status short and one dropped packet", header, TAG));
-    $display("four-state: %0d samples of 3 outputs, %0d words accepted, %0d result packets", samples, accepted, packets);
+    // bad write to 0x25, then a searched candidate
+    send(32'h1000_0000, 1'b0);
+    send(32'h2500_1234, 1'b1);
+    send({4'h2, 12'h000, TAG_SEARCHED}, 1'b0);
+    for (int word = 0; word < 1024; word++) begin
+      seed = seed * 32'd1664525 + 32'd1013904223;
+      send(dump(seed[31:8]), word == 1023);
+    end
+
+    // bad write to 0x10, then a short candidate that waits for the store
+    send(32'h1000_0000, 1'b0);
+    send(32'h10AB_CDEF, 1'b1);
+    send({4'h2, 12'h000, TAG_FLAGGED}, 1'b1);
+    for (int cycle = 0; cycle < RESULT_WAIT && packets < 3; cycle++)
+      core_cycles(1);
+    core_cycles(20);
+
+    if (accepted != 1036)
+      mismatch($sformatf("%0d of 1036 words accepted", accepted));
+    if (packets != 3)
+      mismatch($sformatf("%0d result packets, expected 3", packets));
+    check_header(0, TAG, 2'd1, 1'b0, 3'd0, 8'd1);
+    check_header(1, TAG_SEARCHED, 2'd0, 1'b1, 3'd4, 8'd0);
+    check_header(2, TAG_FLAGGED, 2'd1, 1'b1, 3'd0, 8'd0);
+    $display("four-state: %0d samples of 3 outputs, %0d words accepted, %0d result packets, %0d with the configuration-error flag",
+             samples, accepted, packets, flagged);
     registers.summary(samples);
     if (errors + registers.errors == 0)
       $display("FOUR STATE PASS");
@@ -185,7 +233,7 @@ module four_state_tb;
   end
 
   initial begin
-    #100000.0;
+    #400000.0;
     $display("FOUR STATE FAIL watchdog at %0.0f ns", $realtime);
     $finish;
   end
