@@ -1039,15 +1039,28 @@ at:
   the join of the groups with ``R_15``)
 * the transform's 45 degree rotator in three (quarter turn and pre-add, the
   terms in carry-save form added in three column groups, and the join with the
-  rounding), and each 45 degree rotator of the combiner (constant, canonical
-  signed digit) in two
-* each 19-bit squarer in three, the sum of squares in the last
+  rounding)
+* each 45 degree rotator of the combiner in two. The first adds ``±re ±im``
+  under coefficients decoded a cycle ahead from the segment before (segment 0
+  is never rotated). The second compresses the six shifted copies that make up
+  11585 and adds them from bit 6 up, with the half-unit bias in the free low
+  bits of one copy and in the carry in
+* each lane's pattern sum in one, a carry-save sum of the four segments and
+  the ones of the subtracted segments
+* each 19-bit squarer in three, on the two's complement sum, with the final add
+  of the sum of squares split at bit 14 between the second and the third
 * the best-pattern compare-and-select on a 38-bit energy with its index in one
   (about 2.5 ns, estimate). This is a one-cycle loop, which cannot take a
   register, so ``search_best`` is placed against the combiner's energy
   registers. If the wire from them still does not fit, each lane's energy is
   registered again beside ``search_best`` and the best-pattern register moves
   from cycle 15 to 16 (Latency to the running maximum).
+
+The final adds of the combiner's stages are carry-select adders with blocks of
+4 to 7 bits, whose block sums and carries synthesis keeps. Without that, the
+area-oriented mapping turns a long adder into a ripple chain: in the first
+placed trial at 6.109 ns the 37-bit sum of squares took about 37 gate levels
+(5.5 ns).
 * the list insertion in two, first the compares of bins ``k`` and ``k + 16``
   against each other and against the four entries, then the selection of the
   new four
@@ -1239,8 +1252,16 @@ copies in the RTL do, so the following registers are replicated.
      - Loads each
    * - pattern bit of a lane
      - 36 (two components of 17 bits and the carry)
-     - one per lane and component
-     - 18
+     - two per lane and component, one for each half of the segment bits
+     - about 10
+   * - rotation coefficients
+     - 18 per term bit
+     - one set per rotator and component
+     - about 18
+   * - rotator operand
+     - about 8 (six shifted copies, the tie check, the bypass)
+     - two
+     - about 4
    * - bank select
      - 64 (read mux) and the write side
      - eight, one for each byte of the read mux
@@ -1280,8 +1301,9 @@ copies in the RTL do, so the following registers are replicated.
        state by an assertion
      - about 20
 
-The squarer operands (about 20 loads) and the list input (about 8) need no
-copy. Reset synchronizer outputs and ``scan_en`` are trees built by the flow
+The squarer operands (about 20 loads) have two copies that split the partial
+products by the parity of ``j - i``, and the sign of each pattern sum has one
+copy for each half of its row. The list input (about 8) needs no copy. Reset synchronizer outputs and ``scan_en`` are trees built by the flow
 and are not datapath registers. The project's fanout check
 (``make check-fanout``) counts every register of the placed design.
 

@@ -148,8 +148,9 @@ module combiner_search_tb;
   // STIMULUS AND SCHEDULE
   // The bench works at the falling edge: it checks the registered outputs of the
   // current cycle and drives the inputs that the next rising edge takes. Every
-  // segment-3 word adds two expected lists, due LIST_LATENCY - 1 and LIST_LATENCY
-  // cycles after it arrives.
+  // segment-3 word adds two expected lists, after bin k and after bin k + 16.
+  // The list takes both bins in the same cycle, so both are due LIST_LATENCY
+  // cycles after the word arrives, and only the second is seen.
   initial begin
     string stimulus_path;
     string expected_path;
@@ -252,7 +253,7 @@ module combiner_search_tb;
         cleared = cycle + 1;
       end
       if (stimulus[132] && stimulus[131:130] == 2'd3) begin
-        due.push_back(cycle + LIST_LATENCY - 1);
+        due.push_back(cycle + LIST_LATENCY);
         due.push_back(cycle + LIST_LATENCY);
         words++;
       end

@@ -273,6 +273,11 @@ def main():
             continue
         passed, log = simulate(work, "expected.hex")
         print(log)
+        # One lane lists a word 25 cycles after its last read, so search's assertion of the 18-cycle bound
+        # must stop it.
+        if lanes == 1:
+            results.append(("LANES 1 stopped by the 18-cycle bound", not passed and "within 18 cycles" in log))
+            continue
         results.append(("LANES %d" % lanes, passed))
 
         # The bench must reject one wrong energy bit.
