@@ -22,6 +22,10 @@ export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
 export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 
+# The platform loads its I/O pad libraries whenever FOOTPRINT_TCL is set, for a pad ring. This block has
+# none: with them loaded, ABC took pads as buffers (RSZ-2001) and the hand-off netlist met the pad cells.
+export LOAD_ADDITIONAL_FILES = 0
+
 # Setup is repaired at the slow corner and hold at the fast one, so both are loaded in every stage.
 export CORNERS = slow fast
 

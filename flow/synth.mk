@@ -8,6 +8,3 @@ export ABC_CLOCK_PERIOD_IN_PS = $(shell awk '/create_clock/ && /clk_core/ {for (
 
 # ABC leaves about one buffer per logic cell here; they are removed before the outline is sized.
 export REMOVE_ABC_BUFFERS = 1
-
-# At 6.109 ns ABC took I/O pads as buffers, which the placer's repair cannot handle (RSZ-2001).
-export DONT_USE_CELLS = sg13g2_IOPad*
