@@ -76,8 +76,8 @@ check-floorplan:
 	$(CHECK_FLOORPLAN_RUN) FLOW_FOOTPRINT=$(CHECK_FOOTPRINT_DEF) RUN_LOG_NAME_STEM=check_floorplan_final \
 	  LOG_DIR=$(CHECK_WORK)/floorplan REPORTS_DIR=$(CHECK_WORK)/floorplan OBJECTS_DIR=$(CHECK_WORK)/floorplan
 
-# The same check against a copy of the footprint with the die one micron wider. It passes only when the
-# check fails on the die and on nothing else.
+# The same check against a copy of the footprint with the die one micron wider, and against one with an
+# output pin turned into an input. It passes only when the check fails on that and on nothing else, each time.
 CHECK_FLOORPLAN_BAD = $(CHECK_WORK)/floorplan_bad
 check-floorplan-bad:
 	@mkdir -p $(CHECK_FLOORPLAN_BAD)
@@ -93,6 +93,17 @@ check-floorplan-bad:
 	  && grep -q '^FAIL die ' $(CHECK_FLOORPLAN_BAD)/check_floorplan_bad.log \
 	  || { echo "FAIL floorplan_bad: wanted exactly one failure, on the die"; exit 1; }
 	@echo "PASS floorplan_bad: the floorplan check failed on the die one micron wider, and on nothing else"
+	awk '/^- s_corr_tready / && !done {sub(/DIRECTION OUTPUT/, "DIRECTION INPUT"); done = 1} {print} END {exit !done}' \
+	  $(CHECK_FOOTPRINT_DEF) > $(CHECK_FLOORPLAN_BAD)/footprint_direction.def
+	@grep -q '^- s_corr_tready .*DIRECTION INPUT' $(CHECK_FLOORPLAN_BAD)/footprint_direction.def
+	@if $(CHECK_FLOORPLAN_RUN) FLOW_FOOTPRINT=$(CHECK_FLOORPLAN_BAD)/footprint_direction.def RUN_LOG_NAME_STEM=check_floorplan_direction \
+	  LOG_DIR=$(CHECK_FLOORPLAN_BAD) REPORTS_DIR=$(CHECK_FLOORPLAN_BAD) OBJECTS_DIR=$(CHECK_FLOORPLAN_BAD) > /dev/null 2>&1; then \
+	  echo "FAIL floorplan_bad: the check passed s_corr_tready turned into an input"; exit 1; fi
+	@grep '^FAIL ' $(CHECK_FLOORPLAN_BAD)/check_floorplan_direction.log
+	@test "$$(grep -c '^FAIL ' $(CHECK_FLOORPLAN_BAD)/check_floorplan_direction.log)" = 1 \
+	  && grep -q '^FAIL 1 signal pins differ from the footprint, first: s_corr_tready output .*, the footprint.s input ' $(CHECK_FLOORPLAN_BAD)/check_floorplan_direction.log \
+	  || { echo "FAIL floorplan_bad: wanted exactly one failure, on the direction of s_corr_tready"; exit 1; }
+	@echo "PASS floorplan_bad: the floorplan check failed on s_corr_tready turned into an input, and on nothing else"
 
 # SUPPLY PINS
 # Every VDD and VSS pin shape of the final layout against the footprint DEF. The sign-off frozen check holds

@@ -55,14 +55,16 @@ def microns(area_box):
     return "(%s)" % " ".join(f"{value / micron:.3f}" for value in area_box) if area_box else "(none)"
 
 
-def shapes(pin_shapes):
-    return ", ".join(f"{layer} {microns(rectangle)} um" for layer, *rectangle in pin_shapes) or "no shape"
+def shapes(pin):
+    direction, pin_shapes = pin
+    return direction.lower() + " " + (", ".join(f"{layer} {microns(rectangle)} um" for layer, *rectangle in pin_shapes)
+                                       or "no shape")
 
 
 def signal_pins(block):
-    """Every shape of each signal pin: {name: [(layer, x0, y0, x1, y1)]}."""
-    return {bterm.getName(): sorted((shape.getTechLayer().getName(), *box(shape))
-                                    for pin in bterm.getBPins() for shape in pin.getBoxes())
+    """Direction and every shape of each signal pin: {name: (direction, [(layer, x0, y0, x1, y1)])}."""
+    return {bterm.getName(): (bterm.getIoType(), sorted((shape.getTechLayer().getName(), *box(shape))
+                                                       for pin in bterm.getBPins() for shape in pin.getBoxes()))
             for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")}
 
 
@@ -127,11 +129,11 @@ differences = [f"{name} only in the footprint" for name in sorted(set(footprint_
 differences += [f"{name} only in the database" for name in sorted(set(pins) - set(footprint_pins))]
 differences += [f"{name} {shapes(pins[name])}, the footprint's {shapes(footprint_pins[name])}"
                 for name in sorted(set(pins) & set(footprint_pins)) if pins[name] != footprint_pins[name]]
-differences += [f"{name} has no shape" for name in sorted(pins) if not pins[name]]
+differences += [f"{name} has no shape" for name in sorted(pins) if not pins[name][1]]
 check(bool(footprint_pins), "the footprint holds no signal pin")
 check(not differences, f"{len(differences)} signal pins differ from the footprint, first: {'; '.join(differences[:6])}")
-equal = sum(1 for name in pins if pins[name] and pins[name] == footprint_pins.get(name))
-print(f"Footprint: {equal} of {len(pins)} signal pins equal in layer and box to the footprint's {len(footprint_pins)}")
+equal = sum(1 for name in pins if pins[name][1] and pins[name] == footprint_pins.get(name))
+print(f"Footprint: {equal} of {len(pins)} signal pins equal in direction, layer and box to the footprint's {len(footprint_pins)}")
 
 # STARTING UTILIZATION
 # The synthesized netlist is read without its ABC buffers, which the flow removes at the floorplan. A
