@@ -366,8 +366,12 @@ patches ``rtl/`` directly. The sign-off configuration is
        supply) with no components or nets. The supply pins are compared with
        it by an own check.
      - sign-off frozen check (pins, pin order, outline, ports) on
-       ``ouse_acq_g8``; ``make check-supply-pins``, seen to fail on a moved
-       strap pin (``make check-supply-pins-bad``)
+       ``ouse_acq_g8``, open as a tool item because it stops on a start that
+       holds no cell (``signoff/pending``); ``make check-floorplan`` stands in
+       (die, core, each signal pin's direction, layer and box), seen to fail on
+       a die 1 um wider and on an output turned into an input (``make
+       check-floorplan-bad``); ``make check-supply-pins``, seen to fail on a
+       moved strap pin (``make check-supply-pins-bad``)
    * - R19
      - The specification sizes the outline at 53% starting utilization, and
        the floorplan check held that one figure, while release 2.0 adds
