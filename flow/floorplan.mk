@@ -7,6 +7,8 @@ export FOOTPRINT_TCL = $(FLOW_DIR)/footprint_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_HALO = 20
+# The spectrum banks' x in release 1.2, which two of the footprint's supply pins follow.
+export FLOORPLAN_BANK_X_UM = 597.12
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # ROUTING LAYERS

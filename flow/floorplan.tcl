@@ -137,6 +137,22 @@ set band_height [expr {double($core_uy - $core_ly - 2 * ($corr_height + $halo))}
 set west_needed [expr {$cells(west) / $planned / $band_height}]
 set spec_x [expr {max($core_ux - round(120.0 * $dbu) - $spec_width, $core_lx + $west_needed + $halo)}]
 set spec_x [expr {$core_lx + round(ceil(($spec_x - $core_lx) / double($site_width))) * $site_width}]
+
+# BANKS AT THE FOOTPRINT'S PLACE
+# The grid's TopMetal1 VSS strap nearest the east edge exists only beside the banks, so two of the
+# footprint's supply pins follow the banks' x. The banks therefore stand where release 1.2 placed them
+# (run g2: a larger netlist moved them 19.68 um east and those two pins were lost), and the west band's
+# planned density is reported against the 65% that would have placed them.
+if {[info exists ::env(FLOORPLAN_BANK_X_UM)]} {
+  set needed_x $spec_x
+  set spec_x [expr {round($::env(FLOORPLAN_BANK_X_UM) * $dbu)}]
+  if {($spec_x - $core_lx) % $site_width} {
+    error "Floorplan: FLOORPLAN_BANK_X_UM is off the site grid"
+  }
+  puts [format "Floorplan: banks at x %.3f um (the footprint's), the west band planned at %.1f%% (%.3f um at 65%%)" \
+    [expr {$spec_x / double($dbu)}] [expr {100.0 * $cells(west) / ($band_height * ($spec_x - $halo - $core_lx))}] \
+    [expr {$needed_x / double($dbu)}]]
+}
 set channel_needed [expr {$cells(channel) / $planned / ($spec_width + 2 * $halo) + 2 * $halo}]
 set bank_gap [expr {2 * $halo + round(20.0 * $dbu)}]
 set bank_b_y [expr {$core_ly + round(ceil(($corr_height + $bank_gap) / double($row_height))) * $row_height}]
