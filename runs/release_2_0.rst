@@ -41,8 +41,9 @@ the list insertion in two stages and the transform's rounding sums split in
 column groups, with the combiner as released. Trial t3 is run g2's placement,
 with a first rebalancing of the combiner. Trial t4 is the RTL of the freeze
 (commit 6166f33), with the combiner's stages rebalanced and their final adds
-kept as carry-select adders. Excerpts are in ``runs/g8_t1_placed.txt`` to
-``runs/g8_t4_placed.txt``.
+kept as carry-select adders. Trial t5 is the same RTL with the spectrum banks
+held at release 1.2's x (commit 5ed3f36, see run g2). Excerpts are in
+``runs/g8_t1_placed.txt`` to ``runs/g8_t5_placed.txt``.
 
 .. list-table:: Worst setup slack by unit, slow corner, placed (ns)
    :header-rows: 1
@@ -52,61 +53,73 @@ kept as carry-select adders. Excerpts are in ``runs/g8_t1_placed.txt`` to
      - t2
      - t3
      - t4
+     - t5
    * - transform twiddle multiplier (``u_seg_fft.u_twiddle``)
      - -0.355
      - +0.119
      - not read
      - above +0.5
+     - not read
    * - combiner operands (``u_combiner``)
      - -0.277
      - +0.047
      - not read
      - above +0.5
+     - +0.462
    * - combiner rotators (``u_combiner.u_rotator_*``)
      - +0.105
      - -0.356
      - not read
+     - above +0.5
      - above +0.5
    * - lane energies (``u_combiner.g_lane``)
      - -0.257
      - -0.156
      - +0.219
      - above +0.5
+     - +0.472
    * - correlation SRAM reads (ideal clocks, no lead)
      - -0.195
      - -0.175
      - +0.149
      - +0.148
+     - +0.150
    * - spectrum bank reads (ideal clocks, no lead)
      - -0.138
      - -0.038
      - +0.080
      - +0.105
+     - +0.045
    * - list (``u_search.u_list``)
      - -0.059
      - above +0.5
      - not read
      - +0.103
+     - above +0.5
    * - running maximum (``u_search.g_split``, search_best's loop)
      - not read
      - +0.256
      - +0.357
+     - above +0.5
      - above +0.5
    * - worst data path of the block
      - -0.355
      - -0.356
      - +0.009
      - +0.103
+     - +0.045
    * - starting utilization
      - 53.1%
      - 54.4%
      - 54.4%
+     - 54.9%
      - 54.9%
    * - placed density, west / channel / east
      - 58.6 / 59.7 / 55.5%
      - 61.3 / 61.0 / 58.6%
      - 60.5 / 60.5 / 59.3%
      - 61.4 / 62.3 / 58.2%
+     - 61.2 / 61.0 / 59.4%
 
 The paths from ``scan_en`` to the scan-enable pins are left out of the rows:
 at placement the port drives its load through one small input buffer, and
@@ -187,3 +200,107 @@ legalization spread them: -1.88 ns after detailed placement. Repair at global
 route stayed at -1.701 ns with 2,097 failing endpoints for over 500
 iterations, and the run was stopped there. The repair after a chain removal
 now only resizes (``flow/rebuffer_chains.tcl``).
+
+First full pass, run g2
+-----------------------
+
+Run g2 is ``make signoff FLOW_CORES=8`` on a copy of the tree at 11:12, with
+the RTL of trial t3 (commit 3782db2 with the combiner's first rebalancing,
+whose sum of squares was split at bit 19 where the freeze splits it at 14) and
+the tree stage of commit 940a0d1. It took 88 minutes from synthesis to the
+third ECO round. The hand-off export then stopped on the platform's pad cell
+``sg13g2_Corner``: the platform loads its pad libraries whenever
+``FOOTPRINT_TCL`` is set, which commit 2241f05's ``LOAD_ADDITIONAL_FILES = 0``
+now prevents. Sign-off was run on its own on the eco3 database.
+
+.. list-table:: Run g2 by stage, slow corner setup and fast corner hold (ns)
+   :header-rows: 1
+
+   * - Stage
+     - Setup
+     - Hold
+     - Worst endpoint
+   * - after the tree (placement parasitics)
+     - +0.056
+     - +0.100
+     -
+   * - global route, after repair
+     - -0.800
+     - -0.009
+     - ``low_total_q[18]`` of lane 1's upper energy
+   * - detailed route (flow report)
+     - -0.28
+     -
+     - the same
+   * - eco2 (flow report)
+     - -0.18
+     -
+     - the same
+   * - eco3, sign-off
+     - -0.390
+     - +0.100
+     - ``square_rows_q[49]`` to ``low_total_q[18]``, 2 of 10,589 endpoints
+
+At the tree stage the six SRAMs were hung 0.420 to 0.561 ns ahead of their
+capture flops on their own taps, with SRAM read slack of +0.310 to +0.526 ns (stage log). Sign-off of g2 (``signoff run
+signoff/ouse_acq_g8.toml -j 6``, 31 minutes): 26 checks passed, among them
+DRC, LVS, antennas, routing, grid, drop, power, electrical, corners,
+parasitics, equivalence, gate-level simulation, bench, coverage and mutants.
+It failed on:
+
+* slack: -0.390 ns at slow on two endpoints of lane 1's upper energy, the
+  stage that the freeze splits at bit 14 instead of 19;
+* clocks: one clock pin slew of 219 ps against 150 ps at typical, on
+  ``energy[29]`` of the same lane;
+* frozen: the tool item of ``signoff/pending``;
+* faults: 22 of 23 caught. The crossing fault was not, because sign-off was
+  given the results folder by its real path outside the project, so the
+  faults check timed the unfaulted database. ``make signoff`` passes it
+  through the project's ``build`` folder, as the faults check needs;
+* record: ``runs/signoff.csv`` has no row for ``ouse_acq_g8`` yet.
+
+The own checks were run on g2's eco3 database by hand afterwards (make
+targets of commit 0105da9, work folder outside the build):
+
+* ``check-floorplan``: 0 failures; die, core and the 126 signal pins equal to
+  the footprint; starting utilization 54.4%; final placed density 67.5%
+  west, 67.4% channel and 66.4% east, against 70%.
+* ``check-supply-pins``: failed. The VSS pins at x 1413.96 um (y 169.47 to
+  284.13 and 766.71 to 881.37 um) were missing. That TopMetal1 strap exists
+  only beside the spectrum banks, and g2's larger netlist had moved the banks
+  19.68 um east (floorplan.tcl sizes the west band at 65% of its cells). Commit
+  5ed3f36 holds the banks at release 1.2's x (597.12 um); the supply pins of
+  the new floorplan then equal the footprint's (VDD 19, VSS 21 shapes), and
+  the west band is planned at 67.4%.
+* ``check-sram-clocks`` with eco3's slow SPEF: every source right (the four
+  correlation SRAMs on the ``clk_core`` port's tree through buffers only, the
+  banks on ``u_gate_spec``), leads 0.418 to 0.601 ns; correlation SRAM 1 failed
+  by 1 ps at the top of the window (0.526 to 0.601 ns; 0.538 to 0.555 ns at the
+  tree stage). The tree stage does not aim at the window's middle, and no ECO
+  round trims the taps again.
+
+Figures of g2's sign-off: 40,221 synthesized cells, 695,290 um2 of cell
+area, 1.814 m of wire, 99.05 mW on the workload at typical (release 1.2:
+84.18 mW), hold +0.100 ns at fast.
+
+Function checks on the frozen RTL
+---------------------------------
+
+``make ci`` on a fresh clone of commit 4db9402 with an empty build folder and
+an empty home: the bench passed 16 of 16 items (12 runs, 21,500 cycles a
+candidate), coverage reached 99.348% of lines (1,219 of 1,227) and 98.458% of
+branches (447 of 454), and mutants 27 of 30 (3 others proved equivalent) and
+15 of 20 in control logic (1 set aside). On g2's RTL the same checks gave 26
+of 30, the survivor ``u_sequencer.list_done_q is never reset`` being
+undecided there and proved here.
+
+Runs g3 and g4
+--------------
+
+Run g3 was ``make signoff FLOW_CORES=8`` on the frozen RTL at commit 2241f05.
+After the tree it had +0.021 ns of setup at slow and +0.100 ns of hold at
+fast; after global route and its repair, +0.194 ns and +0.100 ns (g2 at the
+same point: -0.800 ns and -0.009 ns). It was stopped in detailed routing once g2's own checks showed the
+supply pins lost, since its banks stood 19.68 um east of the footprint's.
+Run g4 is the same on commit 5ed3f36, with the banks at release 1.2's x.
+

@@ -6,9 +6,93 @@ correlator dumps at eight code offsets, transforms every 20 ms segment for
 each of the 20 bit-edge positions, combines the four segments of each 80 ms
 window under all eight data-sign patterns, and returns the four strongest
 (offset, edge, bin, pattern, energy) tuples on a 64-bit stream on the fabric
-clock. It is one flat IHP SG13G2 block at 143.22 MHz with six SRAM macros.
+clock. It is one flat IHP SG13G2 block with six SRAM macros. Release 2.0, in
+work on main, is the speed grade -8 part at 163.68 MHz (6.109 ns) in the
+footprint of release 1.2, the grade -7 part at 143.22 MHz.
 
-![Routed layout, run f8](doc/layout.png)
+![Routed layout of release 1.1, run f8](doc/layout.png)
+
+## Releases
+
+| Release | Grade, clock | Commit | Signed-off run | Rebuild from its own commit |
+|---|---|---|---|---|
+| 2.0 | -8, 163.68 MHz | not released | none yet (first full pass g2, below) | `make signoff FLOW_CORES=8` on main |
+| 1.2 | -7, 143.22 MHz | 7808abd | v7, rebuilt by v8 | `git checkout 7808abd`, then `make signoff FLOW_CORES=8` (release 1.1's layout) and `make signoff-eco1 FLOW_CORES=8` (the change in metal, `ouse_acq_eco1`) |
+| 1.1 | -7, 143.22 MHz | c67db09 | f8, rebuilt by f9 | `git checkout c67db09`, then `make signoff FLOW_CORES=8` |
+| 1.0 | -7, 143.22 MHz | 65d79aa | f6 | `git checkout 65d79aa`, then `make signoff FLOW_CORES=8` |
+
+Each release's commit carries its own RTL, constraints, flow, checks and the
+specification's limits it was signed off against. A clone of 7808abd, after
+`make eco-rtl`, passed `signoff run signoff/ouse_acq_eco1.toml --only
+lock,design,bench` against the current limits (3 passed; bench 16 of 16,
+`bench_candidate_cycles` 21,498) while release 2.0 was in work.
+
+## Release 2.0 (in work)
+
+Release 2.0 is not signed off. Its figures come from the runs named, on
+commits up to the one that this README is part of; `runs/release_2_0.rst`
+holds the trials, the runs and what each change gained.
+
+**Footprint.** `flow/ouse_acq_footprint.def`, written by `flow/footprint.py`
+from release 1.2's final database, holds release 1.2's die (1467.84 x
+1047.06 um), its 329 rows and its 128 pins, signal and supply, with no
+components and no nets. The floorplan reads the die, the core and the signal
+pins from it; the supply pins are the grid's TopMetal1 straps, compared with
+it by `make check-supply-pins`.
+
+**RTL freeze.** The RTL of release 2.0 is frozen at commit 6166f33: interface
+revision 1.2 written in `rtl/`, the list insertion in two stages (both bins
+in the list at cycle 17, the latency assertion's bound still 18), the
+transform's rounding sums split in column groups (`FFT_LATENCY` 45), and the
+combiner's stages rebalanced within their cycles. The placed trial on it (t4)
+has its worst data path at +0.103 ns at the slow corner, a starting
+utilization of 54.9% (ceiling 57%) and regions at 61.4, 62.3 and 58.2%
+(ceiling 70%). An RTL change now needs a reason from a report, a review or a
+failing test, named in its commit.
+
+| Target (specification) | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock, slow corner with OCV | 6.109 ns, setup uncertainty 0.21 ns | g2: -0.390 ns on 2 endpoints of lane 1's sum of squares (RTL before the freeze); g3, on the frozen RTL: +0.194 ns after global route (stopped in detailed routing, see below); g4 in progress | g2 (sign-off), g3 (flow) |
+| Hold, fast corner | 0.05 ns uncertainty | +0.100 ns | g2 (sign-off) |
+| Clock pin slew | 150 ps at typical | 219 ps on one pin (`energy[29]` of lane 1), the rest within | g2 (sign-off) |
+| Power on the workload | (recorded) | 99.05 mW at typical (release 1.2: 84.18 mW) | g2 (sign-off) |
+| DRC, LVS, antennas, grid, drop, equivalence, gate-level simulation | clean | clean | g2 (sign-off) |
+| Throughput | at most 21,700 cycles a candidate | 21,500 cycles | g2 (sign-off bench) |
+| Latency, last spectrum read to list | at most 18 cycles, fixed | 17 for both bins, RTL assertion | bench, every run |
+| Footprint | release 1.2's die, rows and pins | equal on t5's placement (own floorplan and supply-pin checks); g2's banks stood 19.68 um east and lost two VSS pins, fixed at 5ed3f36; the sign-off frozen check is open as a tool item | t5, g2 |
+| Starting utilization | at most 57% against the footprint's core | 54.9% | t4, t5 |
+| Region density | at most 70% | 61.2 / 61.0 / 59.4% placed (west, channel, east); 67.5 / 67.4 / 66.4% on g2's final layout | t5, g2 |
+| Coverage | 90% of lines and branches | lines 99.348%, branches 98.458% | `make ci` at 4db9402 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | `make ci` at 4db9402 |
+| Planted faults | each caught | 22 of 23 in g2's sign-off; the crossing fault was timed on the unfaulted database because of how that run was called (`runs/release_2_0.rst`) | g2 (sign-off faults) |
+
+
+### What is closed and what is open for release 2.0
+
+Closed:
+
+- The footprint DEF and its generator (`make footprint`); the floorplan reads die, core and signal pins from it, with the pin placer left out; the banks stand at release 1.2's x so that the grid's supply pins stay the footprint's.
+- Own checks against the footprint: `make check-floorplan` (die, core, each signal pin's direction, layer and box; starting utilization at most 57%; every region at most 70%), seen to fail on a die 1 um wider and on an output turned into an input; `make check-supply-pins`, seen to fail on a moved strap pin.
+- Interface revision 1.2 written in `rtl/`; the metal-only stage, `eco/` and `ouse_acq_eco1` left main. Every planted fault patches `rtl/` directly: the 22 of release 1.2 and `list_latency_stage` for review row R16 (bin k+16 at cycle 19). In g2's sign-off 22 of the 23 were caught, the crossing fault being timed on the unfaulted database for the reason given in the run record; in a project copy with the RTL as it stood before the list change, all 22 earlier faults, the crossing fault among them, were caught.
+- RTL changes from the placed trials (t1 to t5 in `runs/release_2_0.rst`), the RTL freeze at 6166f33, and the specification's stage-depth table, latency table, SRAM read budget and fanout table re-derived for 6.109 ns; review rows R16 to R19 (`doc/design_review.rst`).
+- The SRAM clock taps of review row R17 in the tree stage, and `make check-sram-clocks` (each SRAM's clock source and its lead over its capture flops at slow), seen to fail on a correlation SRAM hung on `clk_fft`.
+- The four-state check now sets the configuration-error flag and names its four registers (release 1.2 left this open), seen to fail on a netlist without the flag's reset and on a bench without the bad writes.
+- `make check-reserves`: setup at slow and hold at fast of a hand-off package at 6.109 and 6.982 ns with the capacitance at x1.12 to x1.25 and under the kit's Liberty 0.1.4, seen to fail on a package without its slow SPEF. On release 1.1's package it repeats that release's record exactly; on release 1.2's it gives +0.110 ns at 6.982 ns and -0.763 ns at 6.109 ns.
+- `make ci` on a fresh clone of 4db9402 with an empty build folder and home: rc 0 in 9 min 46 s.
+
+Open:
+
+- Release 2.0 is not signed off on `ouse_acq_g8`. The first full pass g2 (RTL before the freeze) failed sign-off on slack (-0.390 ns on two endpoints of the sum of squares that the freeze splits differently), on one clock pin's slew (219 ps against 150 ps), on the record (no row yet) and on the frozen tool item, and its own checks lost two supply pins (fixed at 5ed3f36) and put correlation SRAM 1's lead 1 ps over the 0.6 ns window. Run g4, the full pass on the frozen RTL with the banks held, was in progress at this commit.
+- The sign-off frozen check stops on a start that holds no cell, so it cannot compare the footprint DEF; it stays in `signoff/pending` as a tool item, and the own floorplan and supply-pin checks stand in.
+- The tree stage aims each SRAM's lead anywhere in 0.4 to 0.6 ns, not at its middle, and no ECO round trims the taps again after extraction (g2: 0.601 ns on one SRAM).
+- With the banks held at release 1.2's x, the west band is planned at 67.4% of its cells; g2's final layout reached 67.5% there with the banks further east, against the 70% ceiling.
+- Not done yet for release 2.0: `--record` and `--release`, the hand-off package at 6.109 ns with its view checks, the integration notes' section on grade -8, the table against release 1.2, the layout picture, congestion map and ten worst paths of the final layout, the reserves on 2.0's package, and the clean rebuild from a fresh clone.
+- Mutants pass with a margin of one in the default draw (27 of 30 at 4db9402; 26 of 30 on g2's RTL, where one proof was undecided). The rotator's rebalancing rests on random equivalence runs; a SAT proof of the whole rotator did not finish.
+- `config_error_address_decode` is caught by `test=malformed` alone, and the faults `header_slot_wait` and `tag_held_while_slot_full` plant the same edit (both as in release 1.2).
+- The four-state check now takes 6.5 to 8 minutes, and checks the searched result's tuples for known bits only, not against the model.
+- Carried over from release 1.1 and still to be measured on 2.0: the reserve against extraction and the kit's Liberty 0.1.4, the thin hold reserve (+0.100 ns on g2), no crosstalk, signal EM or fill analysis inside the block, the decap check counting any decap in a gap, and the chip's share of the drop.
+
+## Grade -7 releases
 
 **Release 1.2 is commit 7808abd** (run v7). It adds the configuration-error
 flag of interface revision 1.2 to release 1.1's layout as a change in Metal2
@@ -47,7 +131,7 @@ set out under What is closed and what is open.
 **Release 1.0 is commit 65d79aa** (run f6, `runs/release_1_0.rst`), which
 still builds from its own commit.
 
-## Targets and results
+### Release 1.1 figures
 
 Every figure below comes from run f8 unless the last column says otherwise;
 the clean rebuild f9 gave the same figures (sign-off record, own checks and
@@ -84,7 +168,7 @@ Runs are described in `runs/`.
 | Planted faults | each caught | 18 of 18 (design review rows, assertions, crossing) | f8 (sign-off faults) |
 | Hand-off views | consistent, timing within 1% or 5 ps of flat | 30 of 30 view checks pass, bus order and GDS-to-netlist cells among them | f8 (`make check-views`) |
 
-### Revision 1.2 against release 1.1
+### Release 1.2 against release 1.1
 
 Figures of run v7 (sign-off of `ouse_acq_eco1` and the own checks on the
 revision), beside f8's. Both timing columns are sign-off's, in every mode at
@@ -114,17 +198,9 @@ every corner.
 | Coverage | lines 99.27%, branches 98.39% | toggles 91.6% (the revision's RTL is emitted, so sign-off counts toggles) |
 | Hand-off views | 30 of 30 view checks | 30 of 30 view checks on `build/handoff_eco1` |
 
-## RTL freeze
 
-The RTL logic is frozen at commit d45777f. Its last change replicated the
-registers that the own fanout check found over 24 loads on run r6's
-placement (`runs/floorplan_r7_r11.rst`). Commit 700a127 added assertions
-only, with the synthesized netlist unchanged (same text), so that the
-properties on which the surviving mutants' explanations rest are checked in
-every bench run. An RTL change needs a reason from a report, a review or a
-failing test, named in its commit. Coverage runs in CI (`make function`).
+#### What was closed and open at release 1.2
 
-## What is closed and what is open
 
 Closed, at release 1.2 (7808abd, run v7, rebuilt by v8):
 
@@ -151,7 +227,7 @@ Closed, at release 1.1 (c67db09, runs f8 and f9):
 
 How f8 and f9 were built. Run f7, a clean checkout of c0c9cb3 with an empty build folder and `make signoff FLOW_CORES=8`, failed sign-off on one clock pin (290 ps against 150 ps) and on the record, whose figures the new cells had moved. Commit 676b4b1 added an edit to the first ECO round for that pin; the later commits up to c67db09 change only the record, the own checks and documents. f8 is a clean checkout of 676b4b1 whose build folder took f7's base flow (synthesis to routing, every input of those stages unchanged, so each stage was kept by its content key) and ran the three ECO rounds and the hand-off package anew. On f8, `signoff run --record` gave `SIGNOFF PASS ouse_acq: 30 passed` and wrote `runs/signoff.csv`, every own check passed, and `signoff run --release` gave `SIGNOFF PASS ouse_acq: 31 passed` with nothing open. Run f9 is a clean checkout of c67db09 with an empty build folder: `make signoff FLOW_CORES=8` took 103 minutes and gave `SIGNOFF PASS ouse_acq: 31 passed` with every own check passing (insertion delay 2.077 ns, idle power 10.3%, spares 134.2 and 134.6 um, decap 27,090 cells, grid EM 25.8%, 30 of 30 view checks); on the same layout `signoff run --record` gave `SIGNOFF PASS ouse_acq: 30 passed` and rewrote `runs/signoff.csv` unchanged, `signoff run --release` gave `SIGNOFF PASS ouse_acq: 31 passed` with nothing open, and `make handoff` rebuilt the package and passed all 30 view checks. The eco3 database has the same SHA-256 as f8's.
 
-Open:
+Open at release 1.2 (these stay with that layout; release 2.0 is a new layout and carries over only those listed under release 2.0):
 
 - The frozen check counts every Via1 on Metal1. The 36 nets whose Via1s differ from release 1.1's are listed under `[frozen] except`, with the reason; the Metal1 mask itself is held by `make check-gds-layers`, which compares the merged shapes.
 - Fourteen new Via1s were moved after routing so that their Metal1 pads stay on their pins or on release 1.1's vias, joined by short Metal2 pieces (up to 2.1 um; `runs/release_1_2.rst`). DRC, LVS and the routing check pass on them; the router did not draw them.
@@ -178,19 +254,17 @@ every result.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-tests, generated cases unchanged, `signoff run --only lock,design,bench,coverage,mutants` on release 1.1 and on revision 1.2, the flow through global placement with its checks and `signoff run --early` |
+| `make ci` | the test command: model self-tests, generated cases unchanged, `signoff run signoff/ouse_acq_g8.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks and `signoff run --early` |
 | `make cases` | regenerates `tests/cases/` from the model |
-| `make place LANES=2` | synthesis, floorplan and placement, each stage rerun only when its inputs' content changes |
+| `make place` | synthesis, floorplan (die, rows and signal pins from `flow/ouse_acq_footprint.def`) and placement, each stage rerun only when its inputs' content changes |
+| `make placed-paths` | the placed database's worst setup paths by unit at the slow corner, with ideal clocks |
 | `make finish`, `make views` | clock tree, routing, GDS, and the base flow's hand-off views |
-| `make eco` | three ECO rounds on the routed database, each with its own views: the first moves the port buffers to their pins, the others repair timing; the last (`eco3`) is the signed-off layout |
-| `make signoff FLOW_CORES=8` | everything from a clean checkout to `eco3` and the hand-off package, then `signoff run` on it (faults included) and the own checks |
-| `make handoff` | after `make signoff`: the signed-off layout's views for the integrator in `build/handoff/` (GDS, LEF, netlist with and without supply pins, Liberty, SPEF and an SDC of plain numbers for each mode at slow, typical and fast, and `manifest.txt`), each SDC timed against the sign-off SDC, then the view checks (`make check-views`) |
-| `signoff run signoff/ouse_acq.toml --release` | the release bars on the same layout |
-| `make own-checks` | the project's own checks on the same results (`checks/`), the view, feed-point drop, supply-grid EM, spare and decap checks among them |
+| `make eco` | three ECO rounds on the routed database, each with its own views: the first moves the port buffers to their pins, the others repair timing; the last (`eco3`) is the layout that is signed off |
+| `make signoff FLOW_CORES=8` | everything from a clean checkout to `eco3` and the hand-off package, then `signoff run signoff/ouse_acq_g8.toml` on it (faults included) and the own checks |
+| `make handoff` | after `make signoff`: the layout's views for the integrator in `build/handoff/` (GDS, LEF, netlist with and without supply pins, Liberty, SPEF and an SDC of plain numbers for each mode at slow, typical and fast, and `manifest.txt`), then the view checks (`make check-views`) |
+| `signoff run signoff/ouse_acq_g8.toml --release` | the release bars on the same layout |
+| `make own-checks` | the project's own checks on the same results (`checks/`): insertion delay, fanout, floorplan against the footprint, supply pins against the footprint, SRAM clock sources and leads, idle power, scan shift, four-state, views, feed-point drop, supply-grid EM, spares, decap, and the reserves at 6.109 and 6.982 ns |
+| `make check-supply-pins-bad`, `make check-floorplan-bad`, `make check-sram-clocks-bad`, `make check-views-bad`, `make check-reserves-bad` | each own check on a bad input, passing only when the check fails on it |
 | `make pictures` | layout picture and congestion map of the last ECO round |
-| `tb/run.sh` | the bench's runs with Verilator, outside sign-off; `REV=1.2 tb/run.sh` runs them on revision 1.2 |
-| `make eco-rtl` | revision 1.2's RTL: `eco/rev12.patch` on a copy of `rtl/` in `build/eco1/rtl` |
-| `make eco-change` | after `make eco`: revision 1.2 in metal on release 1.1's final database (flow variant `rev12`), its GDS and views; the mapping report, hold before routing and scan cost in `build/eco1/change/` |
-| `make signoff-eco1` | after `make signoff`: the change, its hand-off package in `build/handoff_eco1/`, `signoff run signoff/ouse_acq_eco1.toml` and `make eco-own-checks` |
-| `make eco-own-checks` | every own check on the revision's layout, and `make check-gds-layers`, the GDS against release 1.1's (`make check-gds-layers-bad` sees it fail on a moved cell and a shape on Metal1) |
-| `make eco-handoff` | the revision's package and its view checks |
+| `make footprint FOOTPRINT_SOURCE=...` | writes `flow/ouse_acq_footprint.def` from release 1.2's final database (`rev12/6_final.odb`, built at 7808abd) |
+| `tb/run.sh` | the bench's 12 runs with Verilator, outside sign-off |
