@@ -8,7 +8,7 @@ ideal. Where sign-off ran, its figures are given; otherwise the flow's, with
 the sign-off-like parasitics of ``flow/parasitics.tcl`` from r4 on. Records
 of each run are in the files named in the last column.
 
-The RTL logic is frozen at commit d45777f (see the README). The signed-off
+The RTL logic of releases 1.0 and 1.1 is frozen at commit d45777f. Release 2.0 (grade -8, 6.109 ns) has its own runs: placed trials t1 to t5 and full passes g1 to g4, with its RTL frozen at commit 6166f33 (``release_2_0.rst``). The signed-off
 layout of release 1.0 is f6, the clean rebuild of commit 65d79aa; f3 was the
 signed-off layout before the port buffers were moved. The signed-off layout
 of release 1.1 is f8 (``release_1_1.rst``). The signed-off layout of release 1.2 is
@@ -367,3 +367,93 @@ v7, rebuilt byte for byte by v8 (``release_1_2.rst``).
      - 0
      - 679,908 cells, no cell changed; eco3 and rev12 databases equal to f8's and v7's
      - release_1_2.rst (section Clean rebuild, run v8)
+   * - t1
+     - 9a84247 (RTL of release 1.2 with the flag written in)
+     - placement at 6.109 ns, ``make placed-paths``
+     - -0.355
+     -
+     -
+     -
+     -
+     - 481,845 cell area at synthesis; starting utilization 53.1%
+     - g8_t1_placed.txt, release_2_0.rst
+   * - g1
+     - 9a84247 (t1's placement)
+     - tree, global route; stopped in global-route repair, not converging (-1.701 ns, 2,097 endpoints)
+     - -1.701
+     - -114.4
+     -
+     -
+     -
+     -
+     - release_2_0.rst (section Clock tree)
+   * - t2
+     - 3782db2 with the combiner as released
+     - placement, ``make placed-paths``
+     - -0.356
+     -
+     -
+     -
+     -
+     - 501,030; 54.4%
+     - g8_t2_placed.txt
+   * - t3
+     - run g2's placement
+     - placement, ``make placed-paths``
+     - +0.009
+     -
+     -
+     -
+     -
+     - 500,798; 54.4%
+     - g8_t3_placed.txt
+   * - g2
+     - copy of the tree at 11:12 (3782db2 and a first combiner change, tree stage of 940a0d1)
+     - ``make signoff FLOW_CORES=8`` to eco3 (88 min); hand-off export stopped; ``signoff run`` by hand: SIGNOFF FAIL, 26 passed (slack, clocks, faults, record, frozen)
+     - -0.390
+     - -0.60
+     - +0.100
+     -
+     - 0
+     - 695,290 cells; 99.05 mW
+     - release_2_0.rst (section First full pass, run g2)
+   * - t4
+     - 6166f33 (RTL freeze)
+     - placement, ``make placed-paths``
+     - +0.103
+     -
+     -
+     -
+     -
+     - 508,047; 54.9%
+     - g8_t4_placed.txt
+   * - g3
+     - 2241f05 (frozen RTL)
+     - ``make signoff FLOW_CORES=8``, stopped in detailed routing (banks 19.68 um east of the footprint's)
+     - +0.194 (global route)
+     - 0
+     - +0.100
+     -
+     -
+     -
+     - release_2_0.rst (section Runs g3 and g4)
+   * - t5
+     - 5ed3f36 (banks at release 1.2's x)
+     - placement, ``make placed-paths``; supply pins equal to the footprint
+     - +0.045
+     -
+     -
+     -
+     -
+     - 508,047; 54.9%
+     - g8_t5_placed.txt
+   * - g4
+     - 5ed3f36
+     - ``make signoff FLOW_CORES=8``, in progress at the time of writing
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_0.rst (section Runs g3 and g4)
