@@ -282,7 +282,7 @@ targets of commit 0105da9, work folder outside the build):
 ``runs/g2_layout.png`` and ``runs/g2_congestion.png`` are g2's routed layout
 and its routing congestion (``flow/picture.tcl`` on eco3). The congestion is
 highest west of bank B's west end, in the band between the bank and
-correlation SRAM 3, where the search and the combiner's lower rows meet.
+correlation SRAM 3 (which cells route there was not traced).
 
 Figures of g2's sign-off: 40,221 synthesized cells, 695,290 um2 of cell
 area, 1.814 m of wire, 99.05 mW on the workload at typical (release 1.2:
