@@ -552,6 +552,46 @@ order and the chain list are release 1.1's. The patch adds 134
 stuck-at fault sites that scan test cannot reach, 0.053% of the block's, the new
 registers' own pins and the gates that feed only them (``eco/scan_cost.py``).
 
+Grade -8 (release 2.0)
+----------------------
+
+Release 2.0 is the grade -8 part: the same function (interface revision 1.2)
+with ``clk_core`` at 163.68 MHz (6.109 ns), eight times the front end's
+20.46 MHz sample rate. It is a new layout in release 1.2's footprint, so a
+SoC floorplan built for the grade -7 part (releases 1.1 and 1.2, 143.22 MHz)
+takes either part with no change. It is not signed off yet; the README gives
+its state, and ``runs/release_2_0.rst`` its runs.
+
+Footprint. ``flow/ouse_acq_footprint.def`` is the floorplan view: release
+1.2's die (1467.84 x 1047.06 um), its rows and its 128 pins, signal and
+supply, with no components and no nets. Every signal pin has release 1.2's
+layer, shape and place, and the VDD and VSS TopMetal1 pins that the SoC's
+straps land on are release 1.2's (own checks ``make check-floorplan`` and
+``make check-supply-pins``). The pin order, the port list and the edges
+(stream and clock west, result east, scan south) do not change.
+
+What changes for the integrator:
+
+* ``clk_core`` is 6.109 ns with the same uncertainties (0.21 ns setup, 0.05
+  ns hold). ``clk_fab`` stays at 100 MHz. The port budgets stay in absolute
+  ns: the correlator bank keeps 2.79 ns each way, so the inside of the block
+  has 2.73 and 3.11 ns at 6.109 ns (specification, estimate).
+* Throughput is at most 21,700 core cycles a candidate, about 7,540
+  candidates a second at 163.68 MHz; the bench measures 21,500 cycles.
+  Latency from the last spectrum read to the list is 17 cycles for both bins
+  of a word, against 16 and 17 at grade -7.
+* Power rises with the clock. The first full pass (run g2, not the release
+  layout) drew 99.05 mW on the workload at typical, against 84.18 mW for
+  release 1.2; the drop, the grid's current density and the idle share are
+  to be measured on the release layout.
+* Every hand-off view is rebuilt for 6.109 ns: the Liberty timing models, the
+  SPEF, the SDC of each mode and corner and the netlists. The LEF's outline
+  and pins are the footprint's; its obstructions follow the new layout.
+* Inside the block the SRAMs are clocked 0.4 to 0.6 ns ahead of the flops that
+  capture their read data, on tap buffers of their own (the correlation SRAMs
+  from the ungated ``clk_core``, the spectrum banks from ``clk_spec``). The
+  insertion delay limit of 2.7 ns is unchanged.
+
 Sign-off status
 ---------------
 
