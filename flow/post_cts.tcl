@@ -33,8 +33,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set lead_min 0.4
 set lead_max 0.6
-# Taps are chosen at least 30 ps inside the window where they can be, to leave room for routing.
-set lead_margin 0.03
+# Taps are chosen at least 50 ps inside the window where they can be, to leave room for routing: run g2
+# moved one SRAM's lead by 46 ps from this stage to extraction (0.555 to 0.601 ns).
+set lead_margin 0.05
 set fanout_limit 8
 set tap_masters {sg13g2_buf_4 sg13g2_buf_8}
 set tree_reach [expr {150 * $dbu}]
