@@ -308,4 +308,9 @@ fast; after global route and its repair, +0.194 ns and +0.100 ns (g2 at the
 same point: -0.800 ns and -0.009 ns). It was stopped in detailed routing once g2's own checks showed the
 supply pins lost, since its banks stood 19.68 um east of the footprint's.
 Run g4 is the same on commit 5ed3f36, with the banks at release 1.2's x.
+After the tree it had +0.004 ns of setup at slow and +0.101 ns of hold at
+fast, with the SRAMs 0.433 to 0.564 ns ahead of their capture flops. Commit
+b72988b, made while g4 ran, keeps the taps 50 ps inside the lead window where
+they can be (30 ps before), since g2 moved one lead by 46 ps from the tree
+stage to extraction; no run has used it yet.
 

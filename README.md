@@ -84,7 +84,7 @@ Open:
 
 - Release 2.0 is not signed off on `ouse_acq_g8`. The first full pass g2 (RTL before the freeze) failed sign-off on slack (-0.390 ns on two endpoints of the sum of squares that the freeze splits differently), on one clock pin's slew (219 ps against 150 ps), on the record (no row yet) and on the frozen tool item, and its own checks lost two supply pins (fixed at 5ed3f36) and put correlation SRAM 1's lead 1 ps over the 0.6 ns window. Run g4, the full pass on the frozen RTL with the banks held, was in progress at this commit.
 - The sign-off frozen check stops on a start that holds no cell, so it cannot compare the footprint DEF; it stays in `signoff/pending` as a tool item, and the own floorplan and supply-pin checks stand in.
-- The tree stage aims each SRAM's lead anywhere in 0.4 to 0.6 ns, not at its middle, and no ECO round trims the taps again after extraction (g2: 0.601 ns on one SRAM).
+- No ECO round trims the SRAM taps again after extraction, and routing moved one lead by 46 ps in g2 (0.601 ns against the 0.6 ns limit). Commit b72988b keeps the taps 50 ps inside the window at the tree stage where it can (30 ps before); no run has used it yet.
 - With the banks held at release 1.2's x, the west band is planned at 67.4% of its cells; g2's final layout reached 67.5% there with the banks further east, against the 70% ceiling.
 - Not done yet for release 2.0: `--record` and `--release`, the hand-off package at 6.109 ns with its view checks, the integration notes' section on grade -8, the table against release 1.2, the layout picture, congestion map and ten worst paths of the final layout, the reserves on 2.0's package, and the clean rebuild from a fresh clone.
 - Mutants pass with a margin of one in the default draw (27 of 30 at 4db9402; 26 of 30 on g2's RTL, where one proof was undecided). The rotator's rebalancing rests on random equivalence runs; a SAT proof of the whole rotator did not finish.
