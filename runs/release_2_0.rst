@@ -314,3 +314,28 @@ b72988b, made while g4 ran, keeps the taps 50 ps inside the lead window where
 they can be (30 ps before), since g2 moved one lead by 46 ps from the tree
 stage to extraction; no run has used it yet.
 
+Own checks seen to fail
+-----------------------
+
+Each new or changed own check was run on a good input and on a bad one:
+
+* ``make check-supply-pins-bad`` on release 1.2's final database: the check
+  passed the footprint as written and failed on copies with a VDD strap moved
+  1 um east, a VSS shape written as a polygon (an unread line), no supply pins
+  and no file.
+* ``make check-floorplan-bad`` on trial t4's placement: exactly one failure
+  each on a die 1 um wider and on ``s_corr_tready`` turned into an input.
+* ``make check-sram-clocks-bad`` on an early trial's tree stage: with
+  correlation SRAM 0 hung on a ``clk_fft`` net, the check failed on its clock
+  source (lead 0.394 to 0.447 ns). On release 1.2's routed layout the same
+  copy failed on the source alone, its lead being inside the window.
+* ``make check-reserves-bad`` on release 1.2's package: the measurement
+  failed on the package without its slow SPEF; it also failed on a time-out,
+  a cut SPEF, a SPEF at 1 pF and a raise too small to change any slack.
+* ``make check-four-state`` on a netlist whose ``cfg_error_q`` has no reset,
+  and on a bench without the bad writes: both failed, the second on the flag
+  never seen set and on the four registers never leaving their reset values.
+* ``checks/views_bad.py`` now shortens ``clk_core`` by 0.3 ns from whatever
+  period the package's SDC gives, in place of a fixed 6.982 ns; it has not
+  been run on a 2.0 package.
+
