@@ -94,6 +94,8 @@ Open:
 
 ## Grade -7 releases
 
+This section is kept as it stood at release 1.2. The files, configurations and make targets that it names (`eco/`, `signoff/ouse_acq.toml`, `signoff/ouse_acq_eco1.toml`, `make signoff-eco1` and the like) are those of each release's own commit; main no longer holds them.
+
 **Release 1.2 is commit 7808abd** (run v7). It adds the configuration-error
 flag of interface revision 1.2 to release 1.1's layout as a change in Metal2
 to Metal5 and Via1 to Via4 on the spare cells, with every cell, place, fill
