@@ -78,7 +78,7 @@ Closed:
 - The SRAM clock taps of review row R17 in the tree stage, and `make check-sram-clocks` (each SRAM's clock source and its lead over its capture flops at slow), seen to fail on a correlation SRAM hung on `clk_fft`.
 - The four-state check now sets the configuration-error flag and names its four registers (release 1.2 left this open), seen to fail on a netlist without the flag's reset and on a bench without the bad writes.
 - `make check-reserves`: setup at slow and hold at fast of a hand-off package at 6.109 and 6.982 ns with the capacitance at x1.12 to x1.25 and under the kit's Liberty 0.1.4, seen to fail on a package without its slow SPEF. On release 1.1's package it repeats that release's record exactly; on release 1.2's it gives +0.110 ns at 6.982 ns and -0.763 ns at 6.109 ns.
-- `make ci` on a fresh clone of 4db9402 with an empty build folder and home: rc 0 in 9 min 46 s.
+- `make ci` on fresh clones with an empty build folder and home: rc 0 at 4db9402 (9 min 46 s) and at e3def69 (7 min 13 s), with the same coverage and mutant figures.
 
 Open:
 
