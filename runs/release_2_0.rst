@@ -312,7 +312,13 @@ After the tree it had +0.004 ns of setup at slow and +0.101 ns of hold at
 fast, with the SRAMs 0.433 to 0.564 ns ahead of their capture flops. Commit
 b72988b, made while g4 ran, keeps the taps 50 ps inside the lead window where
 they can be (30 ps before), since g2 moved one lead by 46 ps from the tree
-stage to extraction; no run has used it yet.
+stage to extraction; no run has used it yet. After global route and its
+repair g4 had +0.019 ns of setup and +0.100 ns of hold (flow), and detailed
+routing ended with no violation. The flow's report on the routed database,
+before the ECO rounds, gives a worst setup slack of +0.24 ns at slow and no
+failing endpoint (``6_finish.rpt``). The ECO rounds, the hand-off package,
+sign-off and the own checks of g4 were still running when this record was
+written.
 
 Own checks seen to fail
 -----------------------

@@ -449,8 +449,8 @@ v7, rebuilt byte for byte by v8 (``release_1_2.rst``).
      - g8_t5_placed.txt
    * - g4
      - 5ed3f36
-     - ``make signoff FLOW_CORES=8``, in progress at the time of writing
-     -
+     - ``make signoff FLOW_CORES=8``: routed with no violation; ECO rounds and sign-off still running at the time of writing
+     - +0.24 (flow, routed)
      -
      -
      -

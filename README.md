@@ -52,7 +52,7 @@ failing test, named in its commit.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 6.109 ns, setup uncertainty 0.21 ns | g2: -0.390 ns on 2 endpoints of lane 1's sum of squares (RTL before the freeze); g3, on the frozen RTL: +0.194 ns after global route (stopped in detailed routing, see below); g4 in progress | g2 (sign-off), g3 (flow) |
+| Core clock, slow corner with OCV | 6.109 ns, setup uncertainty 0.21 ns | g2: -0.390 ns on 2 endpoints of lane 1's sum of squares (RTL before the freeze); g4, on the frozen RTL with the banks held: +0.24 ns after detailed routing (flow report, before the ECO rounds; sign-off still running at this commit) | g2 (sign-off), g3 (flow) |
 | Hold, fast corner | 0.05 ns uncertainty | +0.100 ns | g2 (sign-off) |
 | Clock pin slew | 150 ps at typical | 219 ps on one pin (`energy[29]` of lane 1), the rest within | g2 (sign-off) |
 | Power on the workload | (recorded) | 99.05 mW at typical (release 1.2: 84.18 mW) | g2 (sign-off) |
@@ -82,7 +82,7 @@ Closed:
 
 Open:
 
-- Release 2.0 is not signed off on `ouse_acq_g8`. The first full pass g2 (RTL before the freeze) failed sign-off on slack (-0.390 ns on two endpoints of the sum of squares that the freeze splits differently), on one clock pin's slew (219 ps against 150 ps), on the record (no row yet) and on the frozen tool item, and its own checks lost two supply pins (fixed at 5ed3f36) and put correlation SRAM 1's lead 1 ps over the 0.6 ns window. Run g4, the full pass on the frozen RTL with the banks held, was in progress at this commit.
+- Release 2.0 is not signed off on `ouse_acq_g8`. The first full pass g2 (RTL before the freeze) failed sign-off on slack (-0.390 ns on two endpoints of the sum of squares that the freeze splits differently), on one clock pin's slew (219 ps against 150 ps), on the record (no row yet) and on the frozen tool item, and its own checks lost two supply pins (fixed at 5ed3f36) and put correlation SRAM 1's lead 1 ps over the 0.6 ns window. Run g4, the full pass on the frozen RTL with the banks held (5ed3f36), had routed with no violation and +0.24 ns of setup at slow in the flow's report before its ECO rounds, and was still running at this commit; the tap margin of b72988b came after it, so g4's layout is not HEAD's.
 - The sign-off frozen check stops on a start that holds no cell, so it cannot compare the footprint DEF; it stays in `signoff/pending` as a tool item, and the own floorplan and supply-pin checks stand in.
 - No ECO round trims the SRAM taps again after extraction, and routing moved one lead by 46 ps in g2 (0.601 ns against the 0.6 ns limit). Commit b72988b keeps the taps 50 ps inside the window at the tree stage where it can (30 ps before); no run has used it yet.
 - With the banks held at release 1.2's x, the west band is planned at 67.4% of its cells; g2's final layout reached 67.5% there with the banks further east, against the 70% ceiling.
