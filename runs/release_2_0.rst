@@ -316,9 +316,11 @@ stage to extraction; no run has used it yet. After global route and its
 repair g4 had +0.019 ns of setup and +0.100 ns of hold (flow), and detailed
 routing ended with no violation. The flow's report on the routed database,
 before the ECO rounds, gives a worst setup slack of +0.24 ns at slow and no
-failing endpoint (``6_finish.rpt``). The ECO rounds, the hand-off package,
-sign-off and the own checks of g4 were still running when this record was
-written.
+failing endpoint (``6_finish.rpt``). The first two ECO rounds kept +0.24 ns
+in the same report, and the third round's timing on the second round's
+extracted parasitics read +0.128 ns at slow with no failing endpoint. The
+third round's routing, the hand-off package, sign-off and the own checks of g4
+were still running when this record was written.
 
 Own checks seen to fail
 -----------------------

@@ -52,7 +52,7 @@ failing test, named in its commit.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 6.109 ns, setup uncertainty 0.21 ns | g2: -0.390 ns on 2 endpoints of lane 1's sum of squares (RTL before the freeze); g4, on the frozen RTL with the banks held: +0.24 ns after detailed routing (flow report, before the ECO rounds; sign-off still running at this commit) | g2 (sign-off), g3 (flow) |
+| Core clock, slow corner with OCV | 6.109 ns, setup uncertainty 0.21 ns | g2: -0.390 ns on 2 endpoints of lane 1's sum of squares (RTL before the freeze); g4, on the frozen RTL with the banks held: +0.24 ns after detailed routing and after two ECO rounds (flow report), +0.128 ns on extracted parasitics at the third round (sign-off still running at this commit) | g2 (sign-off), g3 (flow) |
 | Hold, fast corner | 0.05 ns uncertainty | +0.100 ns | g2 (sign-off) |
 | Clock pin slew | 150 ps at typical | 219 ps on one pin (`energy[29]` of lane 1), the rest within | g2 (sign-off) |
 | Power on the workload | (recorded) | 99.05 mW at typical (release 1.2: 84.18 mW) | g2 (sign-off) |
