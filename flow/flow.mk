@@ -90,6 +90,13 @@ placed-paths: place
 	cd $(FLOW_PROJECT) && $(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/placed_paths.tcl RUN_LOG_NAME_STEM=placed_paths \
 	  PLACED_ODB=$(FLOW_RESULTS)/3_place.odb
 
+# FINAL PATHS
+# The ten worst setup paths of the last ECO round's layout at slow, with its slow view's parasitics.
+.PHONY: final-paths
+final-paths: eco
+	cd $(FLOW_PROJECT) && $(ORFS) FLOW_VARIANT=eco$(FLOW_ECO_ROUNDS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/final_paths.tcl \
+	  RUN_LOG_NAME_STEM=final_paths FINAL_ODB=$(FLOW_FINAL)/6_final.odb FINAL_SPEF=$(FLOW_FINAL)/views/ouse_acq_slow.spef
+
 # CLOCK TREE TO GDS
 cts: place
 	$(call flow_stage,cts,place,$(FLOW_CTS_INPUTS),,$(FLOW_RESULTS)/4_cts.odb,\
