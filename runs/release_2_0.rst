@@ -319,8 +319,21 @@ before the ECO rounds, gives a worst setup slack of +0.24 ns at slow and no
 failing endpoint (``6_finish.rpt``). The first two ECO rounds kept +0.24 ns
 in the same report, and the third round's timing on the second round's
 extracted parasitics read +0.128 ns at slow with no failing endpoint. The
-third round's routing, the hand-off package, sign-off and the own checks of g4
-were still running when this record was written.
+third round's routing was stopped with the session.
+
+Sign-off was then run on g4's second round, the last complete one
+(``signoff run signoff/ouse_acq_g8.toml -j 4`` with that round's results
+folder, 25 minutes): 28 checks passed, among them slack (+0.255 ns setup at
+slow, +0.097 ns hold at fast), clocks (clock pin slew 91.2 ps at typical),
+electrical, corners, DRC, LVS, antennas, routing, grid, drop (0.266%), power
+(99.99 mW on the workload at typical), equivalence, gate-level simulation,
+bench, coverage and mutants. It failed on the record (no row yet) and on one
+planted fault, ``fabric_gate_enable_domain``: its build writes the faulted
+netlist as the third round's database (``tests/cases/faults/netlist.tcl``),
+and this call named the second round's folder, so the crossings check read
+the unfaulted layout. ``make signoff`` names the third round's, as the
+fault's build expects. The frozen check stopped as its ``signoff/pending``
+row says. Placed cells 39,108, cell area 699,393 um2, 1.777 m of wire.
 
 Own checks seen to fail
 -----------------------

@@ -196,7 +196,8 @@ fails = "bench"
 
 # Row 5. The crossings check needs no layout, so the patched RTL is synthesized and linked in place of the
 # final database. A synthesized netlist has no scan chains, so the shift mode's item fails on clean RTL too,
-# and the fault names the synchronizer item.
+# and the fault names the synchronizer item. The build writes the netlist as the third ECO round's database,
+# the results folder that make signoff names; a run given another folder reads the unfaulted layout.
 [[fault]]
 patch = "tests/cases/faults/fabric_gate_enable_domain.patch"
 build = "bash tests/cases/faults/netlist.sh"
