@@ -46,16 +46,20 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: $local local nets to route again"
-global_route
-global_route -start_incremental
 
 # EDITS
-# ECO_EDITS names Tcl files with the round's changes. Without them the round repairs timing.
-if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
+# ECO_EDITS names Tcl files with the round's changes. Without them the round repairs timing. The edits
+# come before global routing, since removing a buffer inside an incremental session stops the router
+# (GRT-0703, run g5); repair inserts and resizes inside one, so that its nets are routed again.
+set edited [expr {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""}]
+if {$edited} {
   foreach edits $::env(ECO_EDITS) {
     source $edits
   }
-} else {
+}
+global_route
+global_route -start_incremental
+if {!$edited} {
   repair_timing_helper
 }
 

@@ -147,12 +147,13 @@ pictures: eco
 # extracted parasitics (its views), in a flow variant of its own: eco1 on the base flow's result, eco2 on
 # eco1's, and so on. Each is followed by the flow's final report, GDS and views. The last round's result
 # is the design that is signed off. ECO_EDITS names Tcl files of changes for the first round, which then
-# does not repair: by default the port buffers are moved to their pins and far clock pins on branch nets to
-# leaf nets, and the later rounds repair the timing with the parasitics of that layout. An empty ECO_EDITS makes the first round repair as well.
+# does not repair: by default the port buffers are moved to their pins, far clock pins on branch nets to
+# leaf nets, and on the setup paths near failing the buffers and gates left beyond a macro are removed or moved
+# (flow/detours.tcl); the later rounds repair the timing with the parasitics of that layout. An empty ECO_EDITS makes the first round repair as well.
 FLOW_ECO_ROUNDS ?= 3
 FLOW_VARIANTS = $(FLOW_WORK)/results/ihp-sg13g2/ouse_acq
 FLOW_FINAL = $(FLOW_VARIANTS)/eco$(FLOW_ECO_ROUNDS)
-ECO_EDITS ?= $(FLOW_SCRIPTS)/port_buffers.tcl $(FLOW_SCRIPTS)/clock_sinks.tcl
+ECO_EDITS ?= $(FLOW_SCRIPTS)/port_buffers.tcl $(FLOW_SCRIPTS)/clock_sinks.tcl $(FLOW_SCRIPTS)/detours.tcl
 FLOW_ECO_INPUTS = $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/decap.tcl $(ECO_EDITS) $(FLOW_VIEWS_KEY_INPUTS)
 # Arguments: round, source results folder, edits.
 define flow_eco_round
