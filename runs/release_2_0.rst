@@ -335,6 +335,54 @@ the unfaulted layout. ``make signoff`` names the third round's, as the
 fault's build expects. The frozen check stopped as its ``signoff/pending``
 row says. Placed cells 39,108, cell area 699,393 um2, 1.777 m of wire.
 
+Run g5 and the detour edit
+--------------------------
+
+Run g5 is ``make signoff FLOW_CORES=8`` on a fresh clone of commit 7ff8443
+(the tap margin of b72988b included) with an empty build folder. After the
+tree it had +0.065 ns of setup at slow and +0.098 ns of hold at fast, with
+the six SRAMs 0.463 to 0.533 ns ahead of their capture flops; after global
+route and its repair, +0.171 ns and +0.100 ns. The routed base, timed with its
+own extraction at the start of ECO round 1, read -0.303 ns at slow on 5
+endpoints, all from ``high_sum_q[15]`` of lane 1's upper energy; the second
+round's sizing took it to -0.154 ns and the third to -0.170 ns (flow logs).
+The run was stopped there.
+
+The path (``make final-paths`` on round 1):
+
+* the adder's gates stand south of bank B (x 880 to 930 um, y 41 to 162 um),
+  but one of them, ``_44977_`` (``sg13g2_and2_2``), stands north of it at
+  (883.7, 287.3) um;
+* the nets into and out of it were routed round the bank's west end, and the
+  long-wire repair after global routing put a buffer on each where the route
+  turns, at (570.7, 226.8) and (570.7, 230.6) um, 310 um west of every pin on
+  the nets: ``sg13g2_xor2_1`` drove 0.099 pF in 1.094 ns with a slew of 1.283
+  ns;
+* two more such buffers stood 145 and 225 um outside their nets on the way to
+  the endpoint, ``energy[36]``, which is north of the bank.
+
+Global placement takes a net's length as if the macros were not there, so it
+can leave a gate across a bank from its neighbours; the ECO rounds' repair can
+only resize on routed nets, since rebuffering needs estimated parasitics
+(RSZ-0075 on every driver of the path). Commit f637c71 adds
+``flow/detours.tcl`` to the first round's edits: on every setup path at slow
+below +0.1 ns with the routed base's extraction, a buffer more than 100 um
+outside the box of its driver and loads is removed and its joined net routed
+again, and then a combinational gate more than 100 um from the upper median of
+the cells it connects to, with a macro between, is moved there for the round's
+legalization. Registers, clock cells and cells on port nets are not touched.
+The edits run before the round's global routing, since removing a buffer
+inside an incremental session stopped the router (GRT-0703).
+
+Trial g5e ran round 1 alone with the edit (as committed, less the guard on
+port nets, which concerns none of the cells it moved) on a copy of g5's
+routed base: it
+removed 6 buffers and moved 2 (``wire12479`` and ``wire12487``, from (696.0,
+155.0) to beside the endpoint's register north of the bank); detailed routing
+ended with no violation, and ``make final-paths`` on the round's own
+extraction gave +0.363 ns of setup and +0.132 ns of hold at slow, the worst
+path now correlation SRAM 2's read data (``runs/g5e_paths.txt``).
+
 Own checks seen to fail
 -----------------------
 
