@@ -449,11 +449,31 @@ v7, rebuilt byte for byte by v8 (``release_1_2.rst``).
      - g8_t5_placed.txt
    * - g4
      - 5ed3f36
-     - ``make signoff FLOW_CORES=8``: routed with no violation; ECO rounds and sign-off still running at the time of writing
-     - +0.24 (flow, routed)
+     - ``make signoff FLOW_CORES=8``: routed with no violation; third ECO round stopped with the session; sign-off of the second round: 28 passed, record missing, the crossing fault read the unfaulted round (called with the second round's folder)
+     - +0.255 (sign-off, round 2)
+     - 0
+     - +0.097
      -
-     -
-     -
-     -
-     -
+     - 0
+     - 39,108 placed; 699,393 um2
      - release_2_0.rst (section Runs g3 and g4)
+   * - g5
+     - 7ff8443 (fresh clone)
+     - ``make signoff FLOW_CORES=8``, stopped after the third ECO round: a gate and long-wire buffers beyond bank B on lane 1's upper energy
+     - -0.303 (routed base), -0.170 (round 3, flow)
+     - -0.943 (routed base)
+     - +0.048 (routed base), +0.102 (round 3)
+     -
+     - 0
+     -
+     - release_2_0.rst (section Run g5 and the detour edit)
+   * - g5e
+     - f637c71 (detour edit) on g5's routed base
+     - ECO round 1 alone, ``make final-paths``
+     - +0.363 (round 1, own extraction)
+     - 0
+     - +0.132 at slow; fast not read
+     -
+     - 0
+     -
+     - release_2_0.rst; g5e_paths.txt
