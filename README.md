@@ -261,7 +261,8 @@ every result.
 | `make place` | synthesis, floorplan (die, rows and signal pins from `flow/ouse_acq_footprint.def`) and placement, each stage rerun only when its inputs' content changes |
 | `make placed-paths` | the placed database's worst setup paths by unit at the slow corner, with ideal clocks |
 | `make finish`, `make views` | clock tree, routing, GDS, and the base flow's hand-off views |
-| `make eco` | three ECO rounds on the routed database, each with its own views: the first moves the port buffers to their pins, the others repair timing; the last (`eco3`) is the layout that is signed off |
+| `make eco` | three ECO rounds on the routed database, each with its own views: the first moves the port buffers to their pins, far register clock pins to leaf nets and removes long-wire buffers left beyond a macro on near-failing setup paths (`flow/detours.tcl`), the others repair timing; the last (`eco3`) is the layout that is signed off |
+| `make final-paths` | the ten worst setup endpoints of the last ECO round at slow, with its own extraction |
 | `make signoff FLOW_CORES=8` | everything from a clean checkout to `eco3` and the hand-off package, then `signoff run signoff/ouse_acq_g8.toml` on it (faults included) and the own checks |
 | `make handoff` | after `make signoff`: the layout's views for the integrator in `build/handoff/` (GDS, LEF, netlist with and without supply pins, Liberty, SPEF and an SDC of plain numbers for each mode at slow, typical and fast, and `manifest.txt`), then the view checks (`make check-views`) |
 | `signoff run signoff/ouse_acq_g8.toml --release` | the release bars on the same layout |
