@@ -1300,10 +1300,18 @@ copies in the RTL do, so the following registers are replicated.
      - a copy of the HEADER state (``header_open_q``), checked equal to the
        state by an assertion
      - about 20
+   * - pair offer to the list's first stage (``done_lower``, grade -8)
+     - 201 counted on run g6's placement (the 103 stage registers' enables
+       and the valid bits)
+     - done_lower and eleven copies (``pair_copy_q``), registered from
+       ``closing_lower`` as done_lower is: one for the valid bits, three for
+       the small fields, four for each energy, ten bits a copy
+     - about 20
 
 The squarer operands (about 20 loads) have two copies that split the partial
 products by the parity of ``j - i``, and the sign of each pattern sum has one
-copy for each half of its row. The list input (about 8) needs no copy. Reset synchronizer outputs and ``scan_en`` are trees built by the flow
+copy for each half of its row. The list's first stage, added for grade -8,
+takes its pair through the copies in the table. Reset synchronizer outputs and ``scan_en`` are trees built by the flow
 and are not datapath registers. The project's fanout check
 (``make check-fanout``) counts every register of the placed design.
 
