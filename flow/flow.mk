@@ -149,11 +149,13 @@ pictures: eco
 # is the design that is signed off. ECO_EDITS names Tcl files of changes for the first round, which then
 # does not repair: by default the port buffers are moved to their pins, far clock pins on branch nets to
 # leaf nets, and on the setup paths near failing the buffers and gates left beyond a macro are removed or moved
-# (flow/detours.tcl); the later rounds repair the timing with the parasitics of that layout. An empty ECO_EDITS makes the first round repair as well.
+# (flow/detours.tcl), and an SRAM tap that extraction left near the lead window's edge is resized
+# (flow/sram_taps.tcl); the later rounds repair the timing with the parasitics of that layout. An empty ECO_EDITS makes the first round repair as well.
 FLOW_ECO_ROUNDS ?= 3
 FLOW_VARIANTS = $(FLOW_WORK)/results/ihp-sg13g2/ouse_acq
 FLOW_FINAL = $(FLOW_VARIANTS)/eco$(FLOW_ECO_ROUNDS)
-ECO_EDITS ?= $(FLOW_SCRIPTS)/port_buffers.tcl $(FLOW_SCRIPTS)/clock_sinks.tcl $(FLOW_SCRIPTS)/detours.tcl
+ECO_EDITS ?= $(FLOW_SCRIPTS)/port_buffers.tcl $(FLOW_SCRIPTS)/clock_sinks.tcl $(FLOW_SCRIPTS)/detours.tcl \
+  $(FLOW_SCRIPTS)/sram_taps.tcl
 FLOW_ECO_INPUTS = $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/decap.tcl $(ECO_EDITS) $(FLOW_VIEWS_KEY_INPUTS)
 # Arguments: round, source results folder, edits.
 define flow_eco_round
