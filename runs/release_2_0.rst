@@ -383,6 +383,90 @@ ended with no violation, and ``make final-paths`` on the round's own
 extraction gave +0.363 ns of setup and +0.132 ns of hold at slow, the worst
 path now correlation SRAM 2's read data (``runs/g5e_paths.txt``).
 
+Run g6: sign-off of the whole layout, two own checks failed
+-----------------------------------------------------------
+
+Run g6 is ``make signoff FLOW_CORES=8`` in run g5's clone, brought to commit
+f637c71 with the lock beside it, so that every stage up to the views was kept
+by its inputs' content and the ECO rounds ran anew (85 minutes for the rounds,
+the hand-off package, sign-off and the own checks). Round 1 removed the six
+buffers of g5e and, unlike g5e, moved no gate: the guard on port nets that
+f637c71 added counts the supply nets' pins too, so it keeps every gate (listed
+under What is open). The flow read +0.290 ns of setup and +0.101 ns of hold
+after the third round.
+
+``signoff run signoff/ouse_acq_g8.toml`` (from ``make signoff``): SIGNOFF FAIL
+with 30 checks passed, the lock among them. Failed: record only (no row yet);
+open: frozen (the tool item). Faults 23 of 23, bench 16 of 16, mutants and
+coverage, DRC, LVS, antennas, routing, grid, drop, power, electrical, corners,
+parasitics, slack, clocks, equivalence and gate-level simulation passed.
+Figures: setup +0.319 ns at slow, +1.426 ns at typical, +2.042 ns at fast;
+hold +0.232 ns at slow, +0.163 ns at typical, +0.101 ns at fast (func; shift
+setup +28.28 ns); clock pin slew 91.2 ps at typical; 100.24 mW on the
+workload at typical; drop 0.266%; 41,029 synthesized cells, 703,030 um2 of
+cell area, 1.772 m of wire.
+
+The own checks, all run:
+
+* passed: insertion delay (1.887 ns at most, limit 2.7 ns), supply pins
+  (VDD 19, VSS 21 shapes equal to the footprint's), floorplan (die, core and
+  126 signal pins equal to the footprint's; starting utilization 54.9%;
+  placed density 68.3% west, 68.1% channel, 65.2% east), idle power (9.9%),
+  scan shift (9 chains, 5,232 flops), four-state, views (30 of 30 on the
+  package), feed-point drop (0.385% VDD, 0.232% VSS), grid EM (35.0% of the
+  limit), spares (62 clusters, reach 137.9 um), decap (no gap without),
+  reserves (below);
+* failed: fanout. ``u_search.g_split.u_best_lower.done`` drove 201 loads
+  after placement, against 24: the enables of the list's first stage, added
+  at the RTL freeze without a copy of the pair offer. Commit 530a8fe registers
+  eleven copies of it beside ``done_lower``, each enabling one group of at most
+  ten stage registers (specification, section Register fanout);
+* failed: SRAM clocks. Correlation SRAMs 1 and 3 led their capture flops by
+  0.539 to 0.610 and 0.508 to 0.606 ns, against 0.4 to 0.6 ns (0.487 to 0.498
+  and 0.525 to 0.533 ns at the tree stage). The routed tree is about 0.2 ns
+  faster than the tree stage's estimate, and the taps' long wires gain most.
+  Commit 80158a7 adds ``flow/sram_taps.tcl`` to round 1: each SRAM less than
+  30 ps inside the window gets the tap size that leaves it deepest inside,
+  timed with the routed base's extraction.
+
+Reserves of g6's package (``make check-reserves``), setup at slow and hold at
+fast in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics and Liberty
+     - 6.109 ns
+     - 6.982 ns
+   * - capacitance x1.12, Liberty 0.1.3 (as sign-off)
+     - +0.319 / +0.101
+     - +1.192 / +0.101
+   * - capacitance x1.16
+     - +0.230 / +0.102
+     - +1.103 / +0.102
+   * - capacitance x1.20
+     - +0.142 / +0.104
+     - +1.015 / +0.104
+   * - capacitance x1.25
+     - +0.032 / +0.105
+     - +0.905 / +0.105
+   * - x1.12, the kit's Liberty 0.1.4
+     - +0.179 / +0.068
+     - +1.052 / +0.068
+
+The worst setup endpoint is ``best_energy[10]`` of the upper search in every
+row; setup reaches zero at about x1.26 of the nominal capacitance.
+
+Trial g6e ran round 1 with both edits on a copy of g6's routed base: the tap
+edit resized four taps (correlation SRAMs 1 and 3 to ``sg13g2_buf_2``, SRAM 2
+to ``sg13g2_buf_8``, bank B to ``sg13g2_buf_1``), and ``make
+check-sram-clocks`` on the round's own extraction gave 0.500 to 0.513, 0.462
+to 0.533, 0.500 to 0.544 and 0.419 to 0.515 ns for the four correlation
+SRAMs and 0.497 to 0.514 and 0.438 to 0.532 ns for banks A and B, all inside
+the window (PASS); ``make final-paths``
+gave +0.263 ns of setup and +0.047 ns of hold at slow after round 1, the
+later rounds repairing hold.
+
 Own checks seen to fail
 -----------------------
 
