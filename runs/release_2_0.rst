@@ -467,6 +467,18 @@ the window (PASS); ``make final-paths``
 gave +0.263 ns of setup and +0.047 ns of hold at slow after round 1, the
 later rounds repairing hold.
 
+``runs/g6_layout.png`` and ``runs/g6_congestion.png`` are g6's routed layout
+and congestion map (``make pictures``), and ``runs/g6_paths.txt`` its ten
+worst setup endpoints at slow with the worst path in full (``make
+final-paths``): +0.319 ns from lane 1's upper ``energy[29]`` to the upper
+search's ``best_energy[10]``, where the lane's energy register drives 0.116 pF
+(row R16's path), then correlation SRAM 2's read data from +0.361 ns.
+
+Runs g7 and r21 are ``make signoff FLOW_CORES=8`` on two fresh clones of
+commit 80158a7 beside the lock, side by side: g7 is the candidate for
+sign-off, r21 the clean rebuild whose final database is to equal g7's. Both
+were running when this record was written.
+
 Own checks seen to fail
 -----------------------
 

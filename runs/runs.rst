@@ -477,3 +477,33 @@ v7, rebuilt byte for byte by v8 (``release_1_2.rst``).
      - 0
      -
      - release_2_0.rst; g5e_paths.txt
+   * - g6
+     - g5's base, ECO rounds at f637c71, lock beside
+     - ``make signoff FLOW_CORES=8``: sign-off 30 passed, record missing, frozen open (tool); own checks failed on fanout (201) and SRAM leads (0.610 and 0.606 ns)
+     - +0.319 (sign-off)
+     - 0
+     - +0.101
+     -
+     - 0
+     - 703,030 um2 (sign-off)
+     - release_2_0.rst (section Run g6); g6_paths.txt; g6_layout.png; g6_congestion.png
+   * - g6e
+     - 80158a7 (tap edit) on g6's routed base
+     - ECO round 1 alone, ``make check-sram-clocks``, ``make final-paths``
+     - +0.263 (round 1, own extraction)
+     - 0
+     - +0.047 at slow, before the later rounds' hold repair
+     -
+     - 0
+     -
+     - release_2_0.rst (section Run g6)
+   * - g7, r21
+     - 80158a7 (fresh clones beside the lock)
+     - ``make signoff FLOW_CORES=8`` side by side, the signed-off candidate and the clean rebuild; running at this commit
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_0.rst
