@@ -342,7 +342,11 @@ patches ``rtl/`` directly. The sign-off configuration is
        register moved to cycle 16.
      - placed trials with the worst paths by unit (``runs/g8_t*_placed.txt``);
        the RTL latency assertion (bound 18) in every bench run; fault
-       ``list_latency_stage`` (bin ``k + 16`` at cycle 19), caught by it
+       ``list_latency_stage`` (bin ``k + 16`` at cycle 19), caught by it in
+       run g6's sign-off; the loop's path is g6's worst at sign-off, +0.319 ns
+       at slow (``runs/g6_paths.txt``), so the fallback was not needed. The
+       list's first stage first took its pair from one register with 201
+       loads (own fanout check, g6); it now has eleven copies (commit 530a8fe)
    * - R17
      - The correlation SRAMs and their input registers run on the ungated
        ``clk_core``; only their capture flops are on ``clk_fft``. Tapping the
@@ -355,7 +359,11 @@ patches ``rtl/`` directly. The sign-off configuration is
        buffer of its own.
      - the own SRAM clock check (source and lead per SRAM), seen to fail on a
        correlation SRAM hung on ``clk_fft``; sign-off gatesim on the final
-       netlist with loads after idle; sign-off setup and hold
+       netlist with loads after idle; sign-off setup and hold. On run g6 the
+       check failed on two correlation SRAMs (leads up to 0.610 and 0.606 ns),
+       since extraction moves the leads; the first ECO round now resizes a tap
+       left near the window's edge (``flow/sram_taps.tcl``, trial g6e: all six
+       inside)
    * - R18
      - The frozen check reads the start DEF and takes the core from its rows,
        so a DEF of die and pins alone reads the core as the die and fails the
