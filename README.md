@@ -16,7 +16,7 @@ footprint of release 1.2, the grade -7 part at 143.22 MHz.
 
 | Release | Grade, clock | Commit | Signed-off run | Rebuild from its own commit |
 |---|---|---|---|---|
-| 2.0 | -8, 163.68 MHz | not released | none yet (first full pass g2, below) | `make signoff FLOW_CORES=8` on main |
+| 2.0 | -8, 163.68 MHz | not released | none yet (latest complete run g6, below) | `make signoff FLOW_CORES=8` on main |
 | 1.2 | -7, 143.22 MHz | 7808abd | v7, rebuilt by v8 | `git checkout 7808abd`, then `make signoff FLOW_CORES=8` (release 1.1's layout) and `make signoff-eco1 FLOW_CORES=8` (the change in metal, `ouse_acq_eco1`) |
 | 1.1 | -7, 143.22 MHz | c67db09 | f8, rebuilt by f9 | `git checkout c67db09`, then `make signoff FLOW_CORES=8` |
 | 1.0 | -7, 143.22 MHz | 65d79aa | f6 | `git checkout 65d79aa`, then `make signoff FLOW_CORES=8` |
@@ -31,7 +31,8 @@ lock,design,bench` against the current limits (3 passed; bench 16 of 16,
 
 Release 2.0 is not signed off. Its figures come from the runs named, on
 commits up to the one that this README is part of; `runs/release_2_0.rst`
-holds the trials, the runs and what each change gained.
+holds the trials, the runs and what each change gained, and `runs/runs.rst`
+the run table.
 
 **Footprint.** `flow/ouse_acq_footprint.def`, written by `flow/footprint.py`
 from release 1.2's final database, holds release 1.2's die (1467.84 x
@@ -40,57 +41,73 @@ components and no nets. The floorplan reads the die, the core and the signal
 pins from it; the supply pins are the grid's TopMetal1 straps, compared with
 it by `make check-supply-pins`.
 
-**RTL freeze.** The RTL of release 2.0 is frozen at commit 6166f33: interface
+**RTL freeze.** The RTL of release 2.0 was frozen at commit 6166f33: interface
 revision 1.2 written in `rtl/`, the list insertion in two stages (both bins
 in the list at cycle 17, the latency assertion's bound still 18), the
 transform's rounding sums split in column groups (`FFT_LATENCY` 45), and the
 combiner's stages rebalanced within their cycles. The placed trial on it (t4)
 has its worst data path at +0.103 ns at the slow corner, a starting
 utilization of 54.9% (ceiling 57%) and regions at 61.4, 62.3 and 58.2%
-(ceiling 70%). An RTL change now needs a reason from a report, a review or a
-failing test, named in its commit.
+(ceiling 70%). One RTL change came after it, for a failing own check: commit
+530a8fe gives the list's pair offer eleven registered copies, since on run g6
+one register drove 201 loads against the limit of 24.
+
+**Latest complete run: g6** (run g5's clone with every stage up to the views
+kept, ECO rounds at f637c71, the lock beside it). Sign-off: SIGNOFF FAIL with
+30 checks passed; failed only `record` (no `ouse_acq_g8` row before
+`--record`), open only `frozen` (the tool item). Two own checks failed, each
+fixed since in a commit that no complete run has used yet: fanout (530a8fe)
+and SRAM clock leads (80158a7). Runs g7 and r21, `make signoff FLOW_CORES=8`
+on two fresh clones of 80158a7, were running at this commit.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 6.109 ns, setup uncertainty 0.21 ns | g2: -0.390 ns on 2 endpoints of lane 1's sum of squares (RTL before the freeze); g4, on the frozen RTL with the banks held: +0.24 ns after detailed routing and after two ECO rounds (flow report), +0.128 ns on extracted parasitics at the third round (sign-off still running at this commit) | g2 (sign-off), g3 (flow) |
-| Hold, fast corner | 0.05 ns uncertainty | +0.100 ns | g2 (sign-off) |
-| Clock pin slew | 150 ps at typical | 219 ps on one pin (`energy[29]` of lane 1), the rest within | g2 (sign-off) |
-| Power on the workload | (recorded) | 99.05 mW at typical (release 1.2: 84.18 mW) | g2 (sign-off) |
-| DRC, LVS, antennas, grid, drop, equivalence, gate-level simulation | clean | clean | g2 (sign-off) |
-| Throughput | at most 21,700 cycles a candidate | 21,500 cycles | g2 (sign-off bench) |
+| Core clock, slow corner with OCV | 6.109 ns, setup uncertainty 0.21 ns | +0.319 ns at slow (+1.426 typical, +2.042 fast); worst path lane 1's `energy[29]` to the upper search's `best_energy[10]` | g6 (sign-off) |
+| Hold | 0.05 ns uncertainty | +0.101 ns at fast | g6 (sign-off) |
+| Clock pin slew | 150 ps at typical | 91.2 ps | g6 (sign-off) |
+| Power on the workload | (recorded) | 100.24 mW at typical (release 1.2: 84.18 mW) | g6 (sign-off) |
+| DRC, LVS, antennas, routing, grid, static drop, equivalence, gate-level simulation, electrical | clean | clean; drop 0.266% | g6 (sign-off) |
+| Planted faults | each caught | 23 of 23 | g6 (sign-off) |
+| Throughput | at most 21,700 cycles a candidate | 21,500 cycles | g6 (sign-off bench); `make function` on 530a8fe |
 | Latency, last spectrum read to list | at most 18 cycles, fixed | 17 for both bins, RTL assertion | bench, every run |
-| Footprint | release 1.2's die, rows and pins | equal on t5's placement (own floorplan and supply-pin checks); g2's banks stood 19.68 um east and lost two VSS pins, fixed at 5ed3f36; the sign-off frozen check is open as a tool item | t5, g2 |
-| Starting utilization | at most 57% against the footprint's core | 54.9% | t4, t5 |
-| Region density | at most 70% | 61.2 / 61.0 / 59.4% placed (west, channel, east); 67.5 / 67.4 / 66.4% on g2's final layout | t5, g2 |
-| Coverage | 90% of lines and branches | lines 99.348%, branches 98.458% | `make ci` at 4db9402 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | `make ci` at 4db9402 |
-| Planted faults | each caught | 22 of 23 in g2's sign-off; the crossing fault was timed on the unfaulted database because of how that run was called (`runs/release_2_0.rst`) | g2 (sign-off faults) |
-
+| Footprint | release 1.2's die, rows and pins | die, core, 126 signal pins and the 19 VDD and 21 VSS shapes equal (own checks); the sign-off frozen check is open as a tool item | g6 |
+| Starting utilization | at most 57% against the footprint's core | 54.9% | g6 (own floorplan check) |
+| Region density | at most 70% | 68.3 / 68.1 / 65.2% placed (west, channel, east) | g6 (own floorplan check) |
+| Register fanout | at most 24 | 201 on `done_lower` (fail); copies in 530a8fe, not yet measured | g6 (own check) |
+| SRAM clock lead | 0.4 to 0.6 ns at slow, source per SRAM | correlation SRAMs 1 and 3 at up to 0.610 and 0.606 ns (fail); after the tap edit of 80158a7 all six inside (0.419 to 0.544 ns) | g6, g6e (own check) |
+| Insertion delay | at most 2.7 ns | 1.887 ns | g6 (own check) |
+| Idle power | at most 15% | 9.9% | g6 (own check) |
+| Feed-point drop, grid EM | 3%; DC limit | 0.385% VDD, 0.232% VSS; 35.0% of the limit | g6 (own checks) |
+| Coverage | 90% of lines and branches | lines 99.357%, branches 98.504% | `make function` on 530a8fe |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | `make function` on 530a8fe |
+| Reserves at 6.109 ns | (measured) | +0.032 ns at capacitance x1.25; +0.179 ns setup and +0.068 ns hold under Liberty 0.1.4 | g6 (`make check-reserves`) |
 
 ### What is closed and what is open for release 2.0
 
 Closed:
 
-- The footprint DEF and its generator (`make footprint`); the floorplan reads die, core and signal pins from it, with the pin placer left out; the banks stand at release 1.2's x so that the grid's supply pins stay the footprint's.
+- The footprint DEF and its generator (`make footprint`); the floorplan reads die, core and signal pins from it, with the pin placer left out; the banks stand at release 1.2's x so that the grid's supply pins stay the footprint's. On g6's layout the die, core, signal pins and supply pins equal the footprint's (own checks).
 - Own checks against the footprint: `make check-floorplan` (die, core, each signal pin's direction, layer and box; starting utilization at most 57%; every region at most 70%), seen to fail on a die 1 um wider and on an output turned into an input; `make check-supply-pins`, seen to fail on a moved strap pin.
-- Interface revision 1.2 written in `rtl/`; the metal-only stage, `eco/` and `ouse_acq_eco1` left main. Every planted fault patches `rtl/` directly: the 22 of release 1.2 and `list_latency_stage` for review row R16 (bin k+16 at cycle 19). In g2's sign-off 22 of the 23 were caught, the crossing fault being timed on the unfaulted database for the reason given in the run record; in a project copy with the RTL as it stood before the list change, all 22 earlier faults, the crossing fault among them, were caught.
+- Interface revision 1.2 written in `rtl/`; the metal-only stage, `eco/` and `ouse_acq_eco1` left main. Every planted fault patches `rtl/` directly: the 22 of release 1.2 and `list_latency_stage` for review row R16 (bin k+16 at cycle 19); all 23 caught in g6's sign-off. `word_bin_order` and `list_latency_stage` were planted again on 530a8fe's lines, the same edits.
 - RTL changes from the placed trials (t1 to t5 in `runs/release_2_0.rst`), the RTL freeze at 6166f33, and the specification's stage-depth table, latency table, SRAM read budget and fanout table re-derived for 6.109 ns; review rows R16 to R19 (`doc/design_review.rst`).
+- Timing at 163.68 MHz: g6 met setup at every corner with extracted parasitics in sign-off (+0.319 ns at slow) and hold (+0.101 ns at fast), with DRC, LVS and every other sign-off check but the record and the frozen tool item passing. The path that g5 missed (a gate and long-wire buffers left beyond bank B) is handled by the first ECO round (`flow/detours.tcl`).
 - The SRAM clock taps of review row R17 in the tree stage, and `make check-sram-clocks` (each SRAM's clock source and its lead over its capture flops at slow), seen to fail on a correlation SRAM hung on `clk_fft`.
-- The four-state check now sets the configuration-error flag and names its four registers (release 1.2 left this open), seen to fail on a netlist without the flag's reset and on a bench without the bad writes.
-- `make check-reserves`: setup at slow and hold at fast of a hand-off package at 6.109 and 6.982 ns with the capacitance at x1.12 to x1.25 and under the kit's Liberty 0.1.4, seen to fail on a package without its slow SPEF. On release 1.1's package it repeats that release's record exactly; on release 1.2's it gives +0.110 ns at 6.982 ns and -0.763 ns at 6.109 ns.
-- `make ci` on fresh clones with an empty build folder and home: rc 0 at 4db9402 (9 min 46 s) and at e3def69 (7 min 13 s), with the same coverage and mutant figures.
+- The four-state check sets the configuration-error flag and names its four registers (release 1.2 left this open), seen to fail on a netlist without the flag's reset and on a bench without the bad writes.
+- `make check-reserves` (6.109 and 6.982 ns, capacitance x1.12 to x1.25, the kit's Liberty 0.1.4), seen to fail on a package without its slow SPEF; measured on g6's package.
+- `make ci` on fresh clones with an empty build folder and home: rc 0 at 4db9402 (9 min 46 s) and at e3def69 (7 min 13 s).
 
 Open:
 
-- Release 2.0 is not signed off on `ouse_acq_g8`. The first full pass g2 (RTL before the freeze) failed sign-off on slack (-0.390 ns on two endpoints of the sum of squares that the freeze splits differently), on one clock pin's slew (219 ps against 150 ps), on the record (no row yet) and on the frozen tool item, and its own checks lost two supply pins (fixed at 5ed3f36) and put correlation SRAM 1's lead 1 ps over the 0.6 ns window. Run g4, the full pass on the frozen RTL with the banks held (5ed3f36), had routed with no violation and +0.24 ns of setup at slow in the flow's report before its ECO rounds, and was still running at this commit; the tap margin of b72988b came after it, so g4's layout is not HEAD's.
-- The sign-off frozen check stops on a start that holds no cell, so it cannot compare the footprint DEF; it stays in `signoff/pending` as a tool item, and the own floorplan and supply-pin checks stand in.
-- No ECO round trims the SRAM taps again after extraction, and routing moved one lead by 46 ps in g2 (0.601 ns against the 0.6 ns limit). Commit b72988b keeps the taps 50 ps inside the window at the tree stage where it can (30 ps before); no run has used it yet.
-- With the banks held at release 1.2's x, the west band is planned at 67.4% of its cells; g2's final layout reached 67.5% there with the banks further east, against the 70% ceiling.
-- Not done yet for release 2.0: `--record` and `--release`, the hand-off package at 6.109 ns with its view checks, the integration notes' section on grade -8, the table against release 1.2, the layout picture, congestion map and ten worst paths of the final layout, the reserves on 2.0's package, and the clean rebuild from a fresh clone.
-- Mutants pass with a margin of one in the default draw (27 of 30 at 4db9402; 26 of 30 on g2's RTL, where one proof was undecided). The rotator's rebalancing rests on random equivalence runs; a SAT proof of the whole rotator did not finish.
+- Release 2.0 is not signed off on `ouse_acq_g8`: no run yet has passed sign-off and every own check on one layout. g6 failed the own fanout check (201 loads on `done_lower`, fixed in RTL at 530a8fe) and the own SRAM clock check (two correlation SRAMs 6 and 10 ps over the window, fixed by the tap edit of 80158a7, seen to work on g6's routed base in trial g6e, not yet in a full run). Runs g7 (candidate) and r21 (clean rebuild) on 80158a7 were running at this commit; `--record`, `--release`, the table against release 1.2 and the final figures wait for them.
+- The sign-off frozen check stops on a start that holds no cell, so it cannot compare the footprint DEF; it stays in `signoff/pending` as a tool item (tried again with signoff 1.6d on g4's layout: the same stop), and the own floorplan and supply-pin checks stand in. While it is open, sign-off gives at best SIGNOFF OPEN, not PASS.
+- `flow/detours.tcl` moves no gate: its guard against cells on port nets also counts the supply nets, which have pins, so every gate is kept. In g5e, before the guard, it moved two buffers; g6 and the runs on 80158a7 remove buffers only. To be mended in a later flow change, with a run.
+- Reserves on g6's package: setup at slow reaches +0.032 ns at x1.25 of the nominal capacitance (zero at about x1.26), and hold at fast +0.068 ns under the kit's Liberty 0.1.4. The hold reserve at fast is the repair's 0.1 ns margin.
+- With the banks held at release 1.2's x, the west band is planned at 67.4% of its cells; g6's final layout placed it at 68.3% against the 70% ceiling.
+- Mutants pass with a margin of one in the default draw (27 of 30 and 15 of 20 at 530a8fe). The rotator's rebalancing rests on random equivalence runs; a SAT proof of the whole rotator did not finish.
 - `config_error_address_decode` is caught by `test=malformed` alone, and the faults `header_slot_wait` and `tag_held_while_slot_full` plant the same edit (both as in release 1.2).
-- The four-state check now takes 6.5 to 8 minutes, and checks the searched result's tuples for known bits only, not against the model.
-- Carried over from release 1.1 and still to be measured on 2.0: the reserve against extraction and the kit's Liberty 0.1.4, the thin hold reserve (+0.100 ns on g2), no crosstalk, signal EM or fill analysis inside the block, the decap check counting any decap in a gap, and the chip's share of the drop.
+- The four-state check takes 6.5 to 8 minutes, and checks the searched result's tuples for known bits only, not against the model.
+- Not done yet: the integration notes' figures for 2.0 (its section gives g6's as the latest), the hand-off package and view checks of the signed-off layout, the table against release 1.2, and the clean rebuild's SHA-256 comparison.
+- Carried over from release 1.1: no crosstalk, signal EM or fill analysis inside the block, the decap check counting any decap in a gap, and the chip's share of the drop.
 
 ## Grade -7 releases
 
