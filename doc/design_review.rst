@@ -346,7 +346,8 @@ patches ``rtl/`` directly. The sign-off configuration is
        run g6's sign-off; the loop's path is g6's worst at sign-off, +0.319 ns
        at slow (``runs/g6_paths.txt``), so the fallback was not needed. The
        list's first stage first took its pair from one register with 201
-       loads (own fanout check, g6); it now has eleven copies (commit 530a8fe)
+       loads (own fanout check, g6); it now has eleven copies (commits 530a8fe and
+       bf525e4)
    * - R17
      - The correlation SRAMs and their input registers run on the ungated
        ``clk_core``; only their capture flops are on ``clk_fft``. Tapping the

@@ -474,10 +474,17 @@ final-paths``): +0.319 ns from lane 1's upper ``energy[29]`` to the upper
 search's ``best_energy[10]``, where the lane's energy register drives 0.116 pF
 (row R16's path), then correlation SRAM 2's read data from +0.361 ns.
 
-Runs g7 and r21 are ``make signoff FLOW_CORES=8`` on two fresh clones of
-commit 80158a7 beside the lock, side by side: g7 is the candidate for
-sign-off, r21 the clean rebuild whose final database is to equal g7's. Both
-were running when this record was written.
+Runs g7 and r21 were first started on two fresh clones of commit 80158a7
+and stopped at the tree stage: synthesis had kept one of the eleven pair
+copies, since they were bits of one register with equal inputs, and that
+flop would have driven the loads of all of them. Commit bf525e4 writes each
+copy as a process of its own, as the design's other copies are; its
+synthesis keeps all eleven (``make synth``), and ``make function`` gave the
+bench 16 of 16, coverage 99.357% of lines and 98.504% of branches and
+mutants 27 of 30 and 15 of 20. Runs g7 and r21 are now ``make signoff
+FLOW_CORES=8`` on two fresh clones of bf525e4 beside the lock, side by side:
+g7 is the candidate for sign-off, r21 the clean rebuild whose final database
+is to equal g7's. Both were running when this record was written.
 
 Own checks seen to fail
 -----------------------

@@ -498,7 +498,7 @@ v7, rebuilt byte for byte by v8 (``release_1_2.rst``).
      -
      - release_2_0.rst (section Run g6)
    * - g7, r21
-     - 80158a7 (fresh clones beside the lock)
+     - bf525e4 (fresh clones beside the lock; a first start on 80158a7 was stopped at the tree stage)
      - ``make signoff FLOW_CORES=8`` side by side, the signed-off candidate and the clean rebuild; running at this commit
      -
      -

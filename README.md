@@ -48,17 +48,18 @@ transform's rounding sums split in column groups (`FFT_LATENCY` 45), and the
 combiner's stages rebalanced within their cycles. The placed trial on it (t4)
 has its worst data path at +0.103 ns at the slow corner, a starting
 utilization of 54.9% (ceiling 57%) and regions at 61.4, 62.3 and 58.2%
-(ceiling 70%). One RTL change came after it, for a failing own check: commit
-530a8fe gives the list's pair offer eleven registered copies, since on run g6
-one register drove 201 loads against the limit of 24.
+(ceiling 70%). One RTL change came after it, for a failing own check: commits
+530a8fe and bf525e4 give the list's pair offer eleven registered copies, since
+on run g6 one register drove 201 loads against the limit of 24.
 
 **Latest complete run: g6** (run g5's clone with every stage up to the views
 kept, ECO rounds at f637c71, the lock beside it). Sign-off: SIGNOFF FAIL with
 30 checks passed; failed only `record` (no `ouse_acq_g8` row before
 `--record`), open only `frozen` (the tool item). Two own checks failed, each
 fixed since in a commit that no complete run has used yet: fanout (530a8fe)
-and SRAM clock leads (80158a7). Runs g7 and r21, `make signoff FLOW_CORES=8`
-on two fresh clones of 80158a7, were running at this commit.
+and SRAM clock leads (80158a7, and bf525e4 for the copies, which the first
+synthesis of 530a8fe merged into one flop). Runs g7 and r21, `make signoff
+FLOW_CORES=8` on two fresh clones of bf525e4, were running at this commit.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -68,18 +69,18 @@ on two fresh clones of 80158a7, were running at this commit.
 | Power on the workload | (recorded) | 100.24 mW at typical (release 1.2: 84.18 mW) | g6 (sign-off) |
 | DRC, LVS, antennas, routing, grid, static drop, equivalence, gate-level simulation, electrical | clean | clean; drop 0.266% | g6 (sign-off) |
 | Planted faults | each caught | 23 of 23 | g6 (sign-off) |
-| Throughput | at most 21,700 cycles a candidate | 21,500 cycles | g6 (sign-off bench); `make function` on 530a8fe |
+| Throughput | at most 21,700 cycles a candidate | 21,500 cycles | g6 (sign-off bench); `make function` on bf525e4 |
 | Latency, last spectrum read to list | at most 18 cycles, fixed | 17 for both bins, RTL assertion | bench, every run |
 | Footprint | release 1.2's die, rows and pins | die, core, 126 signal pins and the 19 VDD and 21 VSS shapes equal (own checks); the sign-off frozen check is open as a tool item | g6 |
 | Starting utilization | at most 57% against the footprint's core | 54.9% | g6 (own floorplan check) |
 | Region density | at most 70% | 68.3 / 68.1 / 65.2% placed (west, channel, east) | g6 (own floorplan check) |
-| Register fanout | at most 24 | 201 on `done_lower` (fail); copies in 530a8fe, not yet measured | g6 (own check) |
+| Register fanout | at most 24 | 201 on `done_lower` (fail); eleven copies since bf525e4, all in its synthesized netlist, not yet counted after placement | g6 (own check) |
 | SRAM clock lead | 0.4 to 0.6 ns at slow, source per SRAM | correlation SRAMs 1 and 3 at up to 0.610 and 0.606 ns (fail); after the tap edit of 80158a7 all six inside (0.419 to 0.544 ns) | g6, g6e (own check) |
 | Insertion delay | at most 2.7 ns | 1.887 ns | g6 (own check) |
 | Idle power | at most 15% | 9.9% | g6 (own check) |
 | Feed-point drop, grid EM | 3%; DC limit | 0.385% VDD, 0.232% VSS; 35.0% of the limit | g6 (own checks) |
-| Coverage | 90% of lines and branches | lines 99.357%, branches 98.504% | `make function` on 530a8fe |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | `make function` on 530a8fe |
+| Coverage | 90% of lines and branches | lines 99.357%, branches 98.504% | `make function` on bf525e4 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | `make function` on bf525e4 |
 | Reserves at 6.109 ns | (measured) | +0.032 ns at capacitance x1.25; +0.179 ns setup and +0.068 ns hold under Liberty 0.1.4 | g6 (`make check-reserves`) |
 
 ### What is closed and what is open for release 2.0
@@ -88,7 +89,7 @@ Closed:
 
 - The footprint DEF and its generator (`make footprint`); the floorplan reads die, core and signal pins from it, with the pin placer left out; the banks stand at release 1.2's x so that the grid's supply pins stay the footprint's. On g6's layout the die, core, signal pins and supply pins equal the footprint's (own checks).
 - Own checks against the footprint: `make check-floorplan` (die, core, each signal pin's direction, layer and box; starting utilization at most 57%; every region at most 70%), seen to fail on a die 1 um wider and on an output turned into an input; `make check-supply-pins`, seen to fail on a moved strap pin.
-- Interface revision 1.2 written in `rtl/`; the metal-only stage, `eco/` and `ouse_acq_eco1` left main. Every planted fault patches `rtl/` directly: the 22 of release 1.2 and `list_latency_stage` for review row R16 (bin k+16 at cycle 19); all 23 caught in g6's sign-off. `word_bin_order` and `list_latency_stage` were planted again on 530a8fe's lines, the same edits.
+- Interface revision 1.2 written in `rtl/`; the metal-only stage, `eco/` and `ouse_acq_eco1` left main. Every planted fault patches `rtl/` directly: the 22 of release 1.2 and `list_latency_stage` for review row R16 (bin k+16 at cycle 19); all 23 caught in g6's sign-off. `word_bin_order` and `list_latency_stage` were planted again on the lines of 530a8fe, the same edits.
 - RTL changes from the placed trials (t1 to t5 in `runs/release_2_0.rst`), the RTL freeze at 6166f33, and the specification's stage-depth table, latency table, SRAM read budget and fanout table re-derived for 6.109 ns; review rows R16 to R19 (`doc/design_review.rst`).
 - Timing at 163.68 MHz: g6 met setup at every corner with extracted parasitics in sign-off (+0.319 ns at slow) and hold (+0.101 ns at fast), with DRC, LVS and every other sign-off check but the record and the frozen tool item passing. The path that g5 missed (a gate and long-wire buffers left beyond bank B) is handled by the first ECO round (`flow/detours.tcl`).
 - The SRAM clock taps of review row R17 in the tree stage, and `make check-sram-clocks` (each SRAM's clock source and its lead over its capture flops at slow), seen to fail on a correlation SRAM hung on `clk_fft`.
@@ -98,12 +99,12 @@ Closed:
 
 Open:
 
-- Release 2.0 is not signed off on `ouse_acq_g8`: no run yet has passed sign-off and every own check on one layout. g6 failed the own fanout check (201 loads on `done_lower`, fixed in RTL at 530a8fe) and the own SRAM clock check (two correlation SRAMs 6 and 10 ps over the window, fixed by the tap edit of 80158a7, seen to work on g6's routed base in trial g6e, not yet in a full run). Runs g7 (candidate) and r21 (clean rebuild) on 80158a7 were running at this commit; `--record`, `--release`, the table against release 1.2 and the final figures wait for them.
+- Release 2.0 is not signed off on `ouse_acq_g8`: no run yet has passed sign-off and every own check on one layout. g6 failed the own fanout check (201 loads on `done_lower`, fixed in RTL at 530a8fe and bf525e4) and the own SRAM clock check (two correlation SRAMs 6 and 10 ps over the window, fixed by the tap edit of 80158a7, seen to work on g6's routed base in trial g6e, not yet in a full run). Runs g7 (candidate) and r21 (clean rebuild) on bf525e4 were running at this commit; `--record`, `--release`, the table against release 1.2 and the final figures wait for them.
 - The sign-off frozen check stops on a start that holds no cell, so it cannot compare the footprint DEF; it stays in `signoff/pending` as a tool item (tried again with signoff 1.6d on g4's layout: the same stop), and the own floorplan and supply-pin checks stand in. While it is open, sign-off gives at best SIGNOFF OPEN, not PASS.
 - `flow/detours.tcl` moves no gate: its guard against cells on port nets also counts the supply nets, which have pins, so every gate is kept. In g5e, before the guard, it moved two buffers; g6 and the runs on 80158a7 remove buffers only. To be mended in a later flow change, with a run.
 - Reserves on g6's package: setup at slow reaches +0.032 ns at x1.25 of the nominal capacitance (zero at about x1.26), and hold at fast +0.068 ns under the kit's Liberty 0.1.4. The hold reserve at fast is the repair's 0.1 ns margin.
 - With the banks held at release 1.2's x, the west band is planned at 67.4% of its cells; g6's final layout placed it at 68.3% against the 70% ceiling.
-- Mutants pass with a margin of one in the default draw (27 of 30 and 15 of 20 at 530a8fe). The rotator's rebalancing rests on random equivalence runs; a SAT proof of the whole rotator did not finish.
+- Mutants pass with a margin of one in the default draw (27 of 30 and 15 of 20 at bf525e4). The rotator's rebalancing rests on random equivalence runs; a SAT proof of the whole rotator did not finish.
 - `config_error_address_decode` is caught by `test=malformed` alone, and the faults `header_slot_wait` and `tag_held_while_slot_full` plant the same edit (both as in release 1.2).
 - The four-state check takes 6.5 to 8 minutes, and checks the searched result's tuples for known bits only, not against the model.
 - Not done yet: the integration notes' figures for 2.0 (its section gives g6's as the latest), the hand-off package and view checks of the signed-off layout, the table against release 1.2, and the clean rebuild's SHA-256 comparison.
