@@ -582,13 +582,13 @@ What changes for the integrator:
   of a word, against 16 and 17 at grade -7.
 * Power rises with the clock. Run g6, the latest complete layout (not the
   release; ``runs/release_2_0.rst``), drew 100.24 mW on the workload at
-  typical, against 84.18 mW for release 1.2, with a static drop of 0.266%
+  typical, against 84.18 mW for release 1.2, with a static drop of 0.284%
   (ideal supplies), 0.385% VDD and 0.232% VSS fed at the TopMetal2 straps,
   the grid's worst shape at 35.0% of its DC current limit, and idle
   standard-cell power at 9.9% of the workload's. The release layout's
   figures replace these when it is signed off.
 * Timing on g6: setup +0.319 ns at slow, +1.426 ns at typical and +2.042 ns
-  at fast; hold +0.101 ns at fast; clock pin slew 91.2 ps at typical;
+  at fast; hold +0.101 ns at fast; clock pin slew 82.4 ps at typical;
   insertion delay at most 1.887 ns at slow.
 * Every hand-off view is rebuilt for 6.109 ns: the Liberty timing models, the
   SPEF, the SDC of each mode and corner and the netlists. The LEF's outline

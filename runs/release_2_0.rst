@@ -402,8 +402,8 @@ coverage, DRC, LVS, antennas, routing, grid, drop, power, electrical, corners,
 parasitics, slack, clocks, equivalence and gate-level simulation passed.
 Figures: setup +0.319 ns at slow, +1.426 ns at typical, +2.042 ns at fast;
 hold +0.232 ns at slow, +0.163 ns at typical, +0.101 ns at fast (func; shift
-setup +28.28 ns); clock pin slew 91.2 ps at typical; 100.24 mW on the
-workload at typical; drop 0.266%; 41,029 synthesized cells, 703,030 um2 of
+setup +28.28 ns); clock pin slew 82.4 ps at typical; 100.24 mW on the
+workload at typical; drop 0.284%; 41,029 synthesized cells, 703,030 um2 of
 cell area, 1.772 m of wire.
 
 The own checks, all run:
@@ -485,6 +485,85 @@ mutants 27 of 30 and 15 of 20. Runs g7 and r21 are now ``make signoff
 FLOW_CORES=8`` on two fresh clones of bf525e4 beside the lock, side by side:
 g7 is the candidate for sign-off, r21 the clean rebuild whose final database
 is to equal g7's. Both were running when this record was written.
+
+Against release 1.2
+-------------------
+
+Run g6 beside release 1.2's signed-off run v7 (``runs/release_1_2.rst``).
+g6 is not the release: it failed the own fanout and SRAM clock checks, and
+its RTL lacks the pair copies of bf525e4. The column of the release run
+replaces it once that run is signed off. Timing is sign-off's, in every mode
+at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (v7), 6.982 ns
+     - g6, 6.109 ns
+   * - Setup, func (slow / typical / fast)
+     - +0.110 / +1.687 / +2.533 ns
+     - +0.319 / +1.426 / +2.042 ns
+   * - Hold, func (slow / typical / fast)
+     - fast +0.100 ns
+     - +0.232 / +0.163 / +0.101 ns
+   * - Scan shift, setup / hold
+     - +27.6 / +0.100 ns
+     - +28.28 / +0.101 ns
+   * - Clock pin slew (typical)
+     - 76.6 ps
+     - 82.4 ps
+   * - Core clock insertion delay (slow)
+     - 2.077 ns
+     - 1.887 ns
+   * - Static drop (sign-off, ideal supplies)
+     - 0.276% VDD, 0.145% VSS
+     - 0.284% (worst rail)
+   * - Feed-point drop, VDD / VSS
+     - 0.365% / 0.208%
+     - 0.385% / 0.232%
+   * - Supply-grid EM, worst shape
+     - 25.78%
+     - 34.99%
+   * - Power on the workload (typical)
+     - 84.18 mW
+     - 100.24 mW
+   * - Idle power
+     - 10.3%
+     - 9.9% (9.429 of 95.412 mW)
+   * - Register fanout (at most 24)
+     - 24
+     - 201 (fail; copies since bf525e4)
+   * - SRAM clock lead (0.4 to 0.6 ns)
+     - (no such limit at grade -7)
+     - 0.425 to 0.610 ns (fail on two SRAMs; tap edit since 80158a7)
+   * - Cells synthesized / placed
+     - 38,785 / 38,354
+     - 41,029 / 39,364
+   * - Cell area (sign-off)
+     - 679,908 um2
+     - 703,031 um2
+   * - Starting utilization
+     - 53.1% (release 1.1's outline)
+     - 54.9% (the same core)
+   * - Placed density by region (west, channel, east)
+     - not measured in this form
+     - 68.3 / 68.1 / 65.2%
+   * - Signal wire (sign-off)
+     - 1.8231 m
+     - 1.7716 m
+   * - Planted faults
+     - 22 of 22
+     - 23 of 23
+   * - Mutants
+     - 26 of 30, 15 of 20
+     - 27 of 30, 15 of 20 (bf525e4, ``make function``)
+   * - Coverage
+     - toggles 91.6% (emitted RTL)
+     - lines 99.357%, branches 98.504% (bf525e4, ``make function``)
+   * - Candidate cycles (bench)
+     - 21,498
+     - 21,500
 
 Own checks seen to fail
 -----------------------

@@ -65,9 +65,9 @@ FLOW_CORES=8` on two fresh clones of bf525e4, were running at this commit.
 |---|---|---|---|
 | Core clock, slow corner with OCV | 6.109 ns, setup uncertainty 0.21 ns | +0.319 ns at slow (+1.426 typical, +2.042 fast); worst path lane 1's `energy[29]` to the upper search's `best_energy[10]` | g6 (sign-off) |
 | Hold | 0.05 ns uncertainty | +0.101 ns at fast | g6 (sign-off) |
-| Clock pin slew | 150 ps at typical | 91.2 ps | g6 (sign-off) |
+| Clock pin slew | 150 ps at typical | 82.4 ps | g6 (sign-off) |
 | Power on the workload | (recorded) | 100.24 mW at typical (release 1.2: 84.18 mW) | g6 (sign-off) |
-| DRC, LVS, antennas, routing, grid, static drop, equivalence, gate-level simulation, electrical | clean | clean; drop 0.266% | g6 (sign-off) |
+| DRC, LVS, antennas, routing, grid, static drop, equivalence, gate-level simulation, electrical | clean | clean; drop 0.284% | g6 (sign-off) |
 | Planted faults | each caught | 23 of 23 | g6 (sign-off) |
 | Throughput | at most 21,700 cycles a candidate | 21,500 cycles | g6 (sign-off bench); `make function` on bf525e4 |
 | Latency, last spectrum read to list | at most 18 cycles, fixed | 17 for both bins, RTL assertion | bench, every run |
