@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
 
 # STAGE INPUTS
 # A stage is run again only when the content of its inputs or of an earlier stage's inputs changes.
-FLOW_SYNTH_INPUTS = $(FLOW_SCRIPTS)/config.mk $(FLOW_SCRIPTS)/synth.mk $(FLOW_RTL)
+FLOW_SYNTH_INPUTS = $(FLOW_SCRIPTS)/config.mk $(FLOW_SCRIPTS)/synth.mk $(FLOW_SCRIPTS)/canon_netlist.py $(FLOW_RTL)
 FLOW_FLOORPLAN_INPUTS = $(FLOW_SCRIPTS)/floorplan.mk $(FLOW_SCRIPTS)/outline.tcl $(FLOW_SCRIPTS)/scan.tcl \
   $(FLOW_SCRIPTS)/ouse_acq_footprint.def $(FLOW_SCRIPTS)/footprint_pins.tcl \
   $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/tracks.tcl $(FLOW_SCRIPTS)/layers.tcl \
@@ -57,9 +57,12 @@ footprint:
 # Synthesis reads only the core period from the constraints. The flow SDC is copied in at the floorplan
 # stage, so other constraint changes do not rerun synthesis.
 FLOW_SYNTH_KEY = LANES=$(LANES) $(shell grep 'create_clock.*clk_core' $(FLOW_PROJECT)/constraints/ouse_acq_func.sdc) $(shell yosys -V)
+# Yosys's order and numbering of its anonymous cells varies from run to run, so the netlist is put in a
+# canonical order (flow/canon_netlist.py) and the layout follows from the RTL alone.
 synth:
 	$(call flow_stage,synth,,$(FLOW_SYNTH_INPUTS),$(FLOW_SYNTH_KEY),$(FLOW_RESULTS)/1_2_yosys.v,\
-	  rm -f $(FLOW_RESULTS)/clock_period.txt && $(ORFS) do-yosys-canonicalize do-yosys)
+	  rm -f $(FLOW_RESULTS)/clock_period.txt && $(ORFS) do-yosys-canonicalize do-yosys \
+	  && python3 $(FLOW_SCRIPTS)/canon_netlist.py $(FLOW_RESULTS)/1_2_yosys.v)
 
 floorplan: synth
 	$(call flow_stage,floorplan,synth,$(FLOW_FLOORPLAN_INPUTS),$(shell openroad -version),$(FLOW_RESULTS)/2_floorplan.odb,\
