@@ -484,7 +484,27 @@ bench 16 of 16, coverage 99.357% of lines and 98.504% of branches and
 mutants 27 of 30 and 15 of 20. Runs g7 and r21 are now ``make signoff
 FLOW_CORES=8`` on two fresh clones of bf525e4 beside the lock, side by side:
 g7 is the candidate for sign-off, r21 the clean rebuild whose final database
-is to equal g7's. Both were running when this record was written.
+is to equal g7's.
+
+The two runs parted at synthesis: their netlists differed, and so did every
+database after them (SHA-256 of ``1_2_yosys.v`` to ``4_cts.odb``, all
+different; after the tree g7 read +0.047 ns of setup and r21 +0.025 ns). Two
+more syntheses of bf525e4 in other clones, at four and at eight threads, gave
+two more netlists. With the anonymous cells' names masked and the cells
+sorted, all six are the same: Yosys writes the same cells and connections, but
+not always in the same order or numbering (the buffers that hold the
+carry-select adds' kept wires on a tie cell, new since the RTL freeze). The
+release 1.x flow had no such wires, and its rebuilds were equal. r21 was
+stopped in detailed routing, since it could not equal g7. Commit 37db372 puts
+the netlist in a canonical order after synthesis (``flow/canon_netlist.py``:
+cells sorted by their text with anonymous names masked, those names given out
+again in that order); the six netlists then have one SHA-256, the script is
+idempotent, and it fails on a cut netlist. Runs h1 and h2, ``make signoff
+FLOW_CORES=8`` on two fresh clones of 37db372 beside the lock, side by side,
+have equal databases through the tree stage (``1_synth.odb``,
+``2_floorplan.odb``, ``3_3_place_gp.odb``, ``3_place.odb``, ``4_cts.odb``)
+and were still running when this record was written. h1 is the candidate
+for sign-off and h2 its clean rebuild.
 
 Against release 1.2
 -------------------
