@@ -503,8 +503,51 @@ idempotent, and it fails on a cut netlist. Runs h1 and h2, ``make signoff
 FLOW_CORES=8`` on two fresh clones of 37db372 beside the lock, side by side,
 have equal databases through the tree stage (``1_synth.odb``,
 ``2_floorplan.odb``, ``3_3_place_gp.odb``, ``3_place.odb``, ``4_cts.odb``)
-and were still running when this record was written. h1 is the candidate
-for sign-off and h2 its clean rebuild.
+and, after them, the same routed database and the same databases of the
+first two ECO rounds (``5_route.odb``, ``6_final.odb``, ``eco1`` and ``eco2``;
+only the global route's ``5_1_grt.odb`` differs, which was not looked into).
+h1 is the candidate for sign-off and h2 its clean rebuild; both were still
+running when this record was written.
+
+Run g7: sign-off, and one SRAM lead over the window
+---------------------------------------------------
+
+Run g7 (bf525e4, 128 minutes with r21, h1 and h2 beside it for parts of
+it): the first ECO round removed no buffer (no setup path below +0.1 ns) and
+resized one tap, bank B's, to ``sg13g2_buf_1``.
+
+``signoff run signoff/ouse_acq_g8.toml`` (from ``make signoff``): SIGNOFF FAIL
+with 30 checks passed, the lock among them; failed: record only; open: frozen
+(the tool item). Faults 23 of 23. Figures: setup +0.329 ns at slow, +1.491 ns
+at typical, +2.070 ns at fast; hold +0.236 / +0.151 / +0.100 ns; shift setup
++27.68 ns; clock pin slew 90.6 ps at typical; 100.93 mW on the workload at
+typical; drop 0.250%; 41,220 synthesized cells, 39,404 placed, 702,708 um2 of
+cell area, 1.803 m of wire.
+
+Own checks: all passed but one. Insertion delay 1.893 ns; fanout at most 24
+(the pair copies work); floorplan 0 failures (starting utilization 54.9%,
+placed density 68.1% west, 67.8% channel, 66.1% east); supply pins equal to the
+footprint's; idle power 9.8%; scan shift (9 chains, 5,242 flops);
+four-state; views 30 of 30; feed-point drop 0.350% VDD and 0.231% VSS; grid
+EM 35.78%; spares (reach 138.7 um); decap; reserves (setup at slow +0.088 ns
+at x1.25 of the capacitance, +0.200 ns under Liberty 0.1.4, hold at fast
++0.068 ns under it). Failed: SRAM clocks, bank B leading its capture flops by
+0.437 to 0.614 ns.
+
+Bank B's 64 capture flops arrive over 177 ps on the routed base's extraction
+(0.434 to 0.611 ns of lead with the best tap size, 0.484 to 0.661 ns as
+built), against 40 ps at the tree stage (0.470 to 0.510 ns). The late ones
+hang on ``clkbuf_leaf_191_clk_spec`` at 1.921 ns against 1.744 to 1.756 ns for
+the early leaves; its branch runs through ``clkbuf_5_24_0_clk_spec`` and
+``clkbuf_6_49__f_clk_spec``, which drive 0.138 and 0.191 pF of wire, and the
+early branch's nets hold 0.041 and 0.095 pF. The tree stage times clock wires
+with Metal4's values and so understates those long branch nets. A tap
+resize moves the whole window and cannot close a spread that wide: the window
+leaves 200 ps less the margins. h1's first round found bank B's spread at
+268 ps (0.413 to 0.681 ns with the best tap), so h1 is expected to fail the
+same check. The fix (to come) has to act on the capture flops' own clocks
+after extraction, or time the tree's long branch wires on the layers they
+take.
 
 Against release 1.2
 -------------------

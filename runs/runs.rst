@@ -497,13 +497,33 @@ v7, rebuilt byte for byte by v8 (``release_1_2.rst``).
      - 0
      -
      - release_2_0.rst (section Run g6)
-   * - g7, r21
-     - bf525e4 (fresh clones beside the lock; a first start on 80158a7 was stopped at the tree stage)
-     - ``make signoff FLOW_CORES=8`` side by side, the signed-off candidate and the clean rebuild; running at this commit
+   * - g7
+     - bf525e4 (fresh clone beside the lock; a first start on 80158a7 was stopped at the tree stage)
+     - ``make signoff FLOW_CORES=8``: sign-off 30 passed, record missing, frozen open (tool); own checks all passed but SRAM clocks (bank B 0.437 to 0.614 ns)
+     - +0.329 (sign-off)
+     - 0
+     - +0.100
+     -
+     - 0
+     - 702,708 um2 (sign-off)
+     - release_2_0.rst (section Run g7)
+   * - r21
+     - bf525e4 (fresh clone beside the lock)
+     - stopped in detailed routing: its synthesis differed from g7's (netlist order)
+     - +0.025 (after the tree)
+     -
+     - +0.100 (after the tree)
+     -
+     -
+     -
+     - release_2_0.rst (section Runs g7 and r21 ...)
+   * - h1, h2
+     - 37db372 (canonical netlist; fresh clones beside the lock)
+     - ``make signoff FLOW_CORES=8`` side by side: equal databases from synthesis to the second ECO round; bank B's capture spread 268 ps in round 1; running at this commit
      -
      -
      -
      -
-     -
+     - 0
      -
      - release_2_0.rst
