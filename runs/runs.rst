@@ -516,7 +516,7 @@ v7, rebuilt byte for byte by v8 (``release_1_2.rst``).
      -
      -
      -
-     - release_2_0.rst (section Runs g7 and r21 ...)
+     - release_2_0.rst (after run g6's pictures)
    * - h1, h2
      - 37db372 (canonical netlist; fresh clones beside the lock)
      - ``make signoff FLOW_CORES=8`` side by side: equal databases from synthesis to the second ECO round; bank B's capture spread 268 ps in round 1; running at this commit

@@ -16,7 +16,7 @@ footprint of release 1.2, the grade -7 part at 143.22 MHz.
 
 | Release | Grade, clock | Commit | Signed-off run | Rebuild from its own commit |
 |---|---|---|---|---|
-| 2.0 | -8, 163.68 MHz | not released | none yet (latest complete run g6, below) | `make signoff FLOW_CORES=8` on main |
+| 2.0 | -8, 163.68 MHz | not released | none yet (latest complete run g7, below) | `make signoff FLOW_CORES=8` on main |
 | 1.2 | -7, 143.22 MHz | 7808abd | v7, rebuilt by v8 | `git checkout 7808abd`, then `make signoff FLOW_CORES=8` (release 1.1's layout) and `make signoff-eco1 FLOW_CORES=8` (the change in metal, `ouse_acq_eco1`) |
 | 1.1 | -7, 143.22 MHz | c67db09 | f8, rebuilt by f9 | `git checkout c67db09`, then `make signoff FLOW_CORES=8` |
 | 1.0 | -7, 143.22 MHz | 65d79aa | f6 | `git checkout 65d79aa`, then `make signoff FLOW_CORES=8` |
@@ -52,36 +52,38 @@ utilization of 54.9% (ceiling 57%) and regions at 61.4, 62.3 and 58.2%
 530a8fe and bf525e4 give the list's pair offer eleven registered copies, since
 on run g6 one register drove 201 loads against the limit of 24.
 
-**Latest complete run: g6** (run g5's clone with every stage up to the views
-kept, ECO rounds at f637c71, the lock beside it). Sign-off: SIGNOFF FAIL with
-30 checks passed; failed only `record` (no `ouse_acq_g8` row before
-`--record`), open only `frozen` (the tool item). Two own checks failed, each
-fixed since in a commit that no complete run has used yet: fanout (530a8fe)
-and SRAM clock leads (80158a7, and bf525e4 for the copies, which the first
-synthesis of 530a8fe merged into one flop). Runs g7 and r21, `make signoff
-FLOW_CORES=8` on two fresh clones of bf525e4, were running at this commit.
+**Latest complete run: g7** (a fresh clone of bf525e4 beside the lock,
+`make signoff FLOW_CORES=8`). Sign-off: SIGNOFF FAIL with 30 checks passed;
+failed only `record` (no `ouse_acq_g8` row before `--record`), open only
+`frozen` (the tool item). Every own check passed but one: the SRAM clock
+check, on spectrum bank B (lead 0.437 to 0.614 ns against 0.4 to 0.6 ns), whose
+64 capture flops arrive over 177 ps once extracted (40 ps at the tree stage).
+Runs h1 and h2, two fresh clones of 37db372 (the canonical netlist), were
+running at this commit; their databases were equal through the second ECO
+round, and bank B's capture spread in h1 is 268 ps, so h1 is expected to fail
+the same check.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 6.109 ns, setup uncertainty 0.21 ns | +0.319 ns at slow (+1.426 typical, +2.042 fast); worst path lane 1's `energy[29]` to the upper search's `best_energy[10]` | g6 (sign-off) |
-| Hold | 0.05 ns uncertainty | +0.101 ns at fast | g6 (sign-off) |
-| Clock pin slew | 150 ps at typical | 82.4 ps | g6 (sign-off) |
-| Power on the workload | (recorded) | 100.24 mW at typical (release 1.2: 84.18 mW) | g6 (sign-off) |
-| DRC, LVS, antennas, routing, grid, static drop, equivalence, gate-level simulation, electrical | clean | clean; drop 0.284% | g6 (sign-off) |
-| Planted faults | each caught | 23 of 23 | g6 (sign-off) |
-| Throughput | at most 21,700 cycles a candidate | 21,500 cycles | g6 (sign-off bench); `make function` on bf525e4 |
+| Core clock, slow corner with OCV | 6.109 ns, setup uncertainty 0.21 ns | +0.329 ns at slow (+1.491 typical, +2.070 fast) | g7 (sign-off) |
+| Hold | 0.05 ns uncertainty | +0.100 ns at fast | g7 (sign-off) |
+| Clock pin slew | 150 ps at typical | 90.6 ps | g7 (sign-off) |
+| Power on the workload | (recorded) | 100.93 mW at typical (release 1.2: 84.18 mW) | g7 (sign-off) |
+| DRC, LVS, antennas, routing, grid, static drop, equivalence, gate-level simulation, electrical | clean | clean; drop 0.250% | g7 (sign-off) |
+| Planted faults | each caught | 23 of 23 | g7 (sign-off) |
+| Throughput | at most 21,700 cycles a candidate | 21,500 cycles | g7 (sign-off bench) |
 | Latency, last spectrum read to list | at most 18 cycles, fixed | 17 for both bins, RTL assertion | bench, every run |
-| Footprint | release 1.2's die, rows and pins | die, core, 126 signal pins and the 19 VDD and 21 VSS shapes equal (own checks); the sign-off frozen check is open as a tool item | g6 |
-| Starting utilization | at most 57% against the footprint's core | 54.9% | g6 (own floorplan check) |
-| Region density | at most 70% | 68.3 / 68.1 / 65.2% placed (west, channel, east) | g6 (own floorplan check) |
-| Register fanout | at most 24 | 201 on `done_lower` (fail); eleven copies since bf525e4, all in its synthesized netlist, not yet counted after placement | g6 (own check) |
-| SRAM clock lead | 0.4 to 0.6 ns at slow, source per SRAM | correlation SRAMs 1 and 3 at up to 0.610 and 0.606 ns (fail); after the tap edit of 80158a7 all six inside (0.419 to 0.544 ns) | g6, g6e (own check) |
-| Insertion delay | at most 2.7 ns | 1.887 ns | g6 (own check) |
-| Idle power | at most 15% | 9.9% | g6 (own check) |
-| Feed-point drop, grid EM | 3%; DC limit | 0.385% VDD, 0.232% VSS; 35.0% of the limit | g6 (own checks) |
-| Coverage | 90% of lines and branches | lines 99.357%, branches 98.504% | `make function` on bf525e4 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | `make function` on bf525e4 |
-| Reserves at 6.109 ns | (measured) | +0.032 ns at capacitance x1.25; +0.179 ns setup and +0.068 ns hold under Liberty 0.1.4 | g6 (`make check-reserves`) |
+| Footprint | release 1.2's die, rows and pins | die, core, 126 signal pins and the 19 VDD and 21 VSS shapes equal (own checks); the sign-off frozen check is open as a tool item | g7 |
+| Starting utilization | at most 57% against the footprint's core | 54.9% | g7 (own floorplan check) |
+| Region density | at most 70% | 68.1 / 67.8 / 66.1% placed (west, channel, east) | g7 (own floorplan check) |
+| Register fanout | at most 24 | 24 (g6: 201 before the pair copies) | g7 (own check) |
+| SRAM clock lead | 0.4 to 0.6 ns at slow, source per SRAM | five SRAMs inside; bank B 0.437 to 0.614 ns (fail) | g7 (own check) |
+| Insertion delay | at most 2.7 ns | 1.893 ns | g7 (own check) |
+| Idle power | at most 15% | 9.8% | g7 (own check) |
+| Feed-point drop, grid EM | 3%; DC limit | 0.350% VDD, 0.231% VSS; 35.78% of the limit | g7 (own checks) |
+| Coverage | 90% of lines and branches | lines 99.357%, branches 98.504% | g7 (sign-off) |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | g7 (sign-off) |
+| Reserves at 6.109 ns | (measured) | +0.088 ns at capacitance x1.25; +0.200 ns setup and +0.068 ns hold under Liberty 0.1.4 | g7 (`make check-reserves`) |
 
 ### What is closed and what is open for release 2.0
 
@@ -99,15 +101,16 @@ Closed:
 
 Open:
 
-- Release 2.0 is not signed off on `ouse_acq_g8`: no run yet has passed sign-off and every own check on one layout. g6 failed the own fanout check (201 loads on `done_lower`, fixed in RTL at 530a8fe and bf525e4) and the own SRAM clock check (two correlation SRAMs 6 and 10 ps over the window, fixed by the tap edit of 80158a7, seen to work on g6's routed base in trial g6e, not yet in a full run). Runs g7 (candidate) and r21 (clean rebuild) on bf525e4 were running at this commit; `--record`, `--release`, the table against release 1.2 and the final figures wait for them.
+- Release 2.0 is not signed off on `ouse_acq_g8`: no run yet has passed sign-off and every own check on one layout. g7 passed sign-off but for the record (and the frozen tool item) and every own check but the SRAM clock check, on bank B, whose capture flops spread over 177 ps once extracted: the tree stage times the long branch nets of `clk_spec` with Metal4's values and balances them 40 ps apart, and the first ECO round's tap resize moves the whole window but cannot narrow it. The fix is to come: act on the capture flops' clocks after extraction, or time the tree's long branch wires on the layers they take. `--record`, `--release`, the final table against release 1.2 and the clean rebuild's comparison wait for a run that passes.
+- The clean rebuild: the flow since the RTL freeze was not reproducible, since Yosys wrote its anonymous cells in a different order from run to run (g7 and r21 parted at synthesis). Since 37db372 the netlist is put in a canonical order; h1 and h2 were equal from synthesis through the second ECO round (only `5_1_grt.odb` differs, not looked into) and were still running at this commit.
 - The sign-off frozen check stops on a start that holds no cell, so it cannot compare the footprint DEF; it stays in `signoff/pending` as a tool item (tried again with signoff 1.6d on g4's layout: the same stop), and the own floorplan and supply-pin checks stand in. While it is open, sign-off gives at best SIGNOFF OPEN, not PASS.
 - `flow/detours.tcl` moves no gate: its guard against cells on port nets also counts the supply nets, which have pins, so every gate is kept. In g5e, before the guard, it moved two buffers; g6 and the runs on 80158a7 remove buffers only. To be mended in a later flow change, with a run.
-- Reserves on g6's package: setup at slow reaches +0.032 ns at x1.25 of the nominal capacitance (zero at about x1.26), and hold at fast +0.068 ns under the kit's Liberty 0.1.4. The hold reserve at fast is the repair's 0.1 ns margin.
-- With the banks held at release 1.2's x, the west band is planned at 67.4% of its cells; g6's final layout placed it at 68.3% against the 70% ceiling.
+- Reserves on g7's package: setup at slow +0.088 ns at x1.25 of the nominal capacitance (g6: +0.032 ns), and hold at fast +0.068 ns under the kit's Liberty 0.1.4. The hold reserve at fast is the repair's 0.1 ns margin.
+- With the banks held at release 1.2's x, the west band is planned at 67.4% of its cells; g6's and g7's final layouts placed it at 68.3% and 68.1% against the 70% ceiling.
 - Mutants pass with a margin of one in the default draw (27 of 30 and 15 of 20 at bf525e4). The rotator's rebalancing rests on random equivalence runs; a SAT proof of the whole rotator did not finish.
 - `config_error_address_decode` is caught by `test=malformed` alone, and the faults `header_slot_wait` and `tag_held_while_slot_full` plant the same edit (both as in release 1.2).
 - The four-state check takes 6.5 to 8 minutes, and checks the searched result's tuples for known bits only, not against the model.
-- Not done yet: the integration notes' figures for 2.0 (its section gives g6's as the latest), the hand-off package and view checks of the signed-off layout, the table against release 1.2, and the clean rebuild's SHA-256 comparison.
+- Not done yet: the integration notes' figures for the signed-off layout (its section gives g7's as the latest), the hand-off package and view checks of the signed-off layout (g7's package passed its 30 view checks), and the table against release 1.2 for the release run (`runs/release_2_0.rst` has it for g6).
 - Carried over from release 1.1: no crosstalk, signal EM or fill analysis inside the block, the decap check counting any decap in a gap, and the chip's share of the drop.
 
 ## Grade -7 releases
