@@ -580,16 +580,17 @@ What changes for the integrator:
   candidates a second at 163.68 MHz; the bench measures 21,500 cycles.
   Latency from the last spectrum read to the list is 17 cycles for both bins
   of a word, against 16 and 17 at grade -7.
-* Power rises with the clock. Run g6, the latest complete layout (not the
-  release; ``runs/release_2_0.rst``), drew 100.24 mW on the workload at
-  typical, against 84.18 mW for release 1.2, with a static drop of 0.284%
-  (ideal supplies), 0.385% VDD and 0.232% VSS fed at the TopMetal2 straps,
-  the grid's worst shape at 35.0% of its DC current limit, and idle
-  standard-cell power at 9.9% of the workload's. The release layout's
+* Power rises with the clock. Run g7, the latest complete layout (not the
+  release; ``runs/release_2_0.rst``), drew 100.93 mW on the workload at
+  typical, against 84.18 mW for release 1.2, with a static drop of 0.250%
+  (ideal supplies), 0.350% VDD and 0.231% VSS fed at the TopMetal2 straps,
+  the grid's worst shape at 35.78% of its DC current limit, and idle
+  standard-cell power at 9.8% of the workload's. The release layout's
   figures replace these when it is signed off.
-* Timing on g6: setup +0.319 ns at slow, +1.426 ns at typical and +2.042 ns
-  at fast; hold +0.101 ns at fast; clock pin slew 82.4 ps at typical;
-  insertion delay at most 1.887 ns at slow.
+* Timing on g7: setup +0.329 ns at slow, +1.491 ns at typical and +2.070 ns
+  at fast; hold +0.100 ns at fast; clock pin slew 90.6 ps at typical;
+  insertion delay at most 1.893 ns at slow; mean clock arrival 1.553 ns
+  (``clk_core``) and 0.895 ns (``clk_fab``) at slow in its Liberty view.
 * Every hand-off view is rebuilt for 6.109 ns: the Liberty timing models, the
   SPEF, the SDC of each mode and corner and the netlists. The LEF's outline
   and pins are the footprint's; its obstructions follow the new layout.

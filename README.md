@@ -89,11 +89,12 @@ the same check.
 
 Closed:
 
-- The footprint DEF and its generator (`make footprint`); the floorplan reads die, core and signal pins from it, with the pin placer left out; the banks stand at release 1.2's x so that the grid's supply pins stay the footprint's. On g6's layout the die, core, signal pins and supply pins equal the footprint's (own checks).
+- The footprint DEF and its generator (`make footprint`); the floorplan reads die, core and signal pins from it, with the pin placer left out; the banks stand at release 1.2's x so that the grid's supply pins stay the footprint's. On g6's and g7's layouts the die, core, signal pins and supply pins equal the footprint's (own checks).
 - Own checks against the footprint: `make check-floorplan` (die, core, each signal pin's direction, layer and box; starting utilization at most 57%; every region at most 70%), seen to fail on a die 1 um wider and on an output turned into an input; `make check-supply-pins`, seen to fail on a moved strap pin.
 - Interface revision 1.2 written in `rtl/`; the metal-only stage, `eco/` and `ouse_acq_eco1` left main. Every planted fault patches `rtl/` directly: the 22 of release 1.2 and `list_latency_stage` for review row R16 (bin k+16 at cycle 19); all 23 caught in g6's sign-off. `word_bin_order` and `list_latency_stage` were planted again on the lines of 530a8fe, the same edits.
 - RTL changes from the placed trials (t1 to t5 in `runs/release_2_0.rst`), the RTL freeze at 6166f33, and the specification's stage-depth table, latency table, SRAM read budget and fanout table re-derived for 6.109 ns; review rows R16 to R19 (`doc/design_review.rst`).
-- Timing at 163.68 MHz: g6 met setup at every corner with extracted parasitics in sign-off (+0.319 ns at slow) and hold (+0.101 ns at fast), with DRC, LVS and every other sign-off check but the record and the frozen tool item passing. The path that g5 missed (a gate and long-wire buffers left beyond bank B) is handled by the first ECO round (`flow/detours.tcl`).
+- Timing at 163.68 MHz: g6 and g7 met setup at every corner with extracted parasitics in sign-off (+0.319 and +0.329 ns at slow) and hold (+0.101 and +0.100 ns at fast), with DRC, LVS and every other sign-off check but the record and the frozen tool item passing. The path that g5 missed (a gate and long-wire buffers left beyond bank B) is handled by the first ECO round (`flow/detours.tcl`).
+- Register fanout: the list's pair offer has eleven registered copies (530a8fe, bf525e4); g7's own fanout check passed (largest 24).
 - The SRAM clock taps of review row R17 in the tree stage, and `make check-sram-clocks` (each SRAM's clock source and its lead over its capture flops at slow), seen to fail on a correlation SRAM hung on `clk_fft`.
 - The four-state check sets the configuration-error flag and names its four registers (release 1.2 left this open), seen to fail on a netlist without the flag's reset and on a bench without the bad writes.
 - `make check-reserves` (6.109 and 6.982 ns, capacitance x1.12 to x1.25, the kit's Liberty 0.1.4), seen to fail on a package without its slow SPEF; measured on g6's package.
