@@ -534,6 +534,11 @@ at x1.25 of the capacitance, +0.200 ns under Liberty 0.1.4, hold at fast
 +0.068 ns under it). Failed: SRAM clocks, bank B leading its capture flops by
 0.437 to 0.614 ns.
 
+``runs/g7_paths.txt`` holds g7's ten worst setup endpoints at slow and its
+worst path (``make final-paths``): +0.329 ns inside lane 1's upper energy
+(``high_carry_q[14]`` to ``energy[23]``), then correlation SRAM 3's read data
+from +0.377 ns.
+
 Bank B's 64 capture flops arrive over 177 ps on the routed base's extraction
 (0.434 to 0.611 ns of lead with the best tap size, 0.484 to 0.661 ns as
 built), against 40 ps at the tree stage (0.470 to 0.510 ns). The late ones
