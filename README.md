@@ -98,7 +98,7 @@ Closed:
 - The SRAM clock taps of review row R17 in the tree stage, and `make check-sram-clocks` (each SRAM's clock source and its lead over its capture flops at slow), seen to fail on a correlation SRAM hung on `clk_fft`.
 - The four-state check sets the configuration-error flag and names its four registers (release 1.2 left this open), seen to fail on a netlist without the flag's reset and on a bench without the bad writes.
 - `make check-reserves` (6.109 and 6.982 ns, capacitance x1.12 to x1.25, the kit's Liberty 0.1.4), seen to fail on a package without its slow SPEF; measured on g6's package.
-- `make ci` on fresh clones with an empty build folder and home: rc 0 at 4db9402 (9 min 46 s), at e3def69 (7 min 13 s) and, through `.ci/run`, at 772c966 (7 min 54 s; bench 16 of 16, coverage and mutants as above).
+- `make ci` on fresh clones with an empty build folder and home: rc 0 at 4db9402 (9 min 46 s), at e3def69 (7 min 13 s) and, through `.ci/run`, at 772c966 (7 min 54 s) and at be34961 with the canonical netlist (7 min 49 s; bench 16 of 16, coverage and mutants as above).
 
 Open:
 
