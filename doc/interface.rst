@@ -131,8 +131,9 @@ is offered between packets. A header is taken a fixed number of cycles after
 it is first offered (two in this design), unless it is a DUMPS header that must
 be held. After the header, ``s_corr_tready`` stays high for every word of the
 packet. On ``m_res``, ``m_res_tlast`` is low whenever ``m_res_tvalid`` is low,
-and ``m_res_tdata`` holds the last beat sent until the next packet or a fabric
-reset.
+and ``m_res_tdata`` holds the last beat sent until the next packet or a reset
+of either side. After a reset, while ``m_res_tvalid`` is low, it can show
+beats of a packet that the reset discarded.
 
 Input packets
 -------------

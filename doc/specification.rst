@@ -526,8 +526,8 @@ waits for the synchronized acknowledge, drops the request, and waits for the
 acknowledge to fall before it loads the next beat. The fabric side captures
 the beat into the packet buffer when its synchronized request is high, its
 acknowledge is low and no packet is being sent, and raises the acknowledge. It
-starts ``m_res`` only when all five beats are in, so the port never shows a
-partial packet. The core reports the result as delivered to the sequencer after
+starts ``m_res`` only when all five beats are in, so ``m_res_tvalid`` never
+offers a partial packet. The core reports the result as delivered to the sequencer after
 the fifth acknowledge, or at once while the fabric side is in reset.
 
 The beat register changes only while the request and the synchronized
