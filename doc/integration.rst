@@ -2,13 +2,13 @@ Ouse-ACQ integration
 ====================
 
 Ouse-ACQ goes into the SoC as a hard macro, one flat IHP SG13G2 block with six
-SRAMs. It takes correlator dumps on ``clk_core`` (143.22 MHz) from the
-correlator bank on its west side and sends results on ``clk_fab`` (100 MHz)
-to the fabric bridge on its east side. The ports are specified in the
-interface note (section Ports). ``make handoff`` collects the views of the
-signed-off layout into ``build/handoff``, with a manifest that gives each
-file's SHA-256, the commit and the flow variant, and checks them
-(section Checks of the views, below).
+SRAMs. It takes correlator dumps on ``clk_core`` (163.68 MHz at grade -8,
+143.22 MHz at grade -7) from the correlator bank on its west side and sends
+results on ``clk_fab`` (100 MHz) to the fabric bridge on its east side. The
+ports are specified in the interface note (section Ports). ``make handoff``
+collects the views of the signed-off layout into ``build/handoff``, with a
+manifest that gives each file's SHA-256, the commit and the flow variant, and
+checks them (section Checks of the views, below).
 
 The figures below come from run f8, the signed-off layout of release 1.1
 (the README names its commit and how it was built), unless a line names
@@ -289,13 +289,14 @@ though its drop is within 3%.
 Clocks
 ------
 
-============  ==========  ========  =================  =======  =====
-Clock         Frequency   Period    Setup uncertainty  Hold     Edge
-============  ==========  ========  =================  =======  =====
-``clk_core``  143.22 MHz  6.982 ns  0.21 ns            0.05 ns  west
-``clk_fab``   100 MHz     10.0 ns   0.3 ns             0.05 ns  east
-both, shift   25 MHz      40.0 ns   as above           0.05 ns
-============  ==========  ========  =================  =======  =====
+=======================  ==========  ========  =================  =======  =====
+Clock                    Frequency   Period    Setup uncertainty  Hold     Edge
+=======================  ==========  ========  =================  =======  =====
+``clk_core``, grade -8   163.68 MHz  6.109 ns  0.21 ns            0.05 ns  west
+``clk_core``, grade -7   143.22 MHz  6.982 ns  0.21 ns            0.05 ns  west
+``clk_fab``              100 MHz     10.0 ns   0.3 ns             0.05 ns  east
+both, shift              25 MHz      40.0 ns   as above           0.05 ns
+=======================  ==========  ========  =================  =======  =====
 
 The two clocks are asynchronous. The only path between them is the block's
 own result crossing, so the SoC needs no phase or frequency relation.
@@ -343,8 +344,10 @@ Ports, in and out              Clock         External delay, max and min
 ``m_res_*``                    ``clk_fab``   5.0 and 0 ns, both modes
 ``scan_*``, ``test_mode``      see below     2.0 and 0 ns in func, 10.0 and 0 ns
                                              in shift
-``rst_core_n``, ``rst_fab_n``  none          at most 6.982 ns (func) or 40 ns
-                                             (shift) inside, no hold check
+``rst_core_n``, ``rst_fab_n``  none          at most one ``clk_core`` period
+                                             inside (6.109 ns at grade -8 and
+                                             6.982 ns at grade -7 in func, 40 ns
+                                             in shift), no hold check
 =============================  ============  ===================================
 
 The external delay holds the SoC's clock to output, its wire, and any skew
@@ -577,7 +580,8 @@ What changes for the integrator:
   ns: the correlator bank keeps 2.79 ns each way, so the inside of the block
   has 2.73 and 3.11 ns at 6.109 ns (specification, estimate).
 * Throughput is at most 21,700 core cycles a candidate, about 7,540
-  candidates a second at 163.68 MHz; the bench measures 21,500 cycles.
+  candidates a second at 163.68 MHz against 6,600 at 143.22 MHz; the bench
+  measures 21,500 cycles.
   Latency from the last spectrum read to the list is 17 cycles for both bins
   of a word, against 16 and 17 at grade -7.
 * Power rises with the clock. Run g7, the latest complete layout (not the

@@ -28,7 +28,8 @@ Ports
      - 1
      -
      - west
-     - core clock, 143.22 MHz (6.982 ns)
+     - core clock, 163.68 MHz (6.109 ns) at grade -8, 143.22 MHz (6.982 ns)
+       at grade -7
    * - ``rst_core_n``
      - in
      - 1
