@@ -403,7 +403,8 @@ These were worked through and showed no fault.
 * The 1,025-word DUMPS packet, written at one word per cycle into
   single-port SRAMs.
 * Dump indices up to 98, within the 128 stored.
-* 20,480 cycles a candidate and 21,505 in steady state, about 6,660 a second.
+* 20,480 cycles a candidate and 21,498 in steady state, about 7,610 a second
+  at grade -8 and 6,660 at grade -7.
 * One job per spectrum bank, with the writer and the reader never on the same
   bank.
 * The rotation angle of -45 degrees times ``(5ks mod 8)``, equal for ``k``

@@ -299,11 +299,13 @@ previous candidate's result has entered the fabric-side packet buffer. The
 search takes 160 jobs of 128 core cycles (offsets 0 to 7 in turn, bit-edge
 positions 0 to 19 within each). The correlation store becomes free once the
 last dump of job 159 has been read, 20,468 cycles after the search starts, and
-the next DUMPS header can be accepted and
-its 1,024 dumps loaded while the previous candidate's last jobs finish. With
-the input stream never empty and ``m_res_tready`` high, consecutive result
-packets are 21,505 core cycles apart, plus the few cycles that the header
-register and the load pipeline add, about 6,660 candidates per second.
+the next DUMPS header can be accepted and its 1,024 dumps loaded while the
+previous candidate's last jobs finish. With the input stream never empty and
+``m_res_tready`` high, the block accepts DUMPS headers 21,498 core cycles apart,
+and consecutive result packets are 21,498 core cycles apart on average. That
+is about 7,610 candidates per second at grade -8 and 6,660 at grade -7. Each
+result packet crosses to ``clk_fab`` through synchronizers, so the gap between
+two packets can differ from the average by a few core cycles.
 
 If ``m_res_tready`` is held low, the fabric buffer stays full, the next
 candidate's search waits, and ``s_corr_tready`` stays low on the DUMPS header

@@ -131,8 +131,10 @@ because both are timed from the transform output.
      - S
    * - last store read (job 159, segment 3, sample 19)
      - S + 20,467
-   * - store free, next DUMPS header can be accepted
+   * - store free
      - S + 20,468
+   * - waiting DUMPS header accepted
+     - S + 20,469
    * - last transform input (job 159)
      - S + 20,479
    * - last spectrum read of job 159
@@ -141,21 +143,35 @@ because both are timed from the transform output.
      - S + 20,621 + ``FFT_LATENCY``
    * - result in the fabric buffer (crossing, estimate)
      - about S + 20,700 + ``FFT_LATENCY``
-   * - next candidate loaded
-     - S + 21,493 plus the load pipeline
+   * - last dump of the next candidate
+     - S + 21,493
+   * - next search start
+     - S + 21,498
 
 The spectrum rows assume that the reader starts in the cycle after the last
-write. The next search starts when its candidate is loaded and the previous
-result is in the fabric buffer. The drain of the previous candidate therefore
-never delays it while ``FFT_LATENCY`` stays below about 790 cycles.
+write. A search starts (S) five cycles after its candidate's last dump when
+the previous result is in the fabric buffer, and a waiting DUMPS header is
+accepted at S + 20,469. The drain of the previous candidate therefore never
+delays the next start while ``FFT_LATENCY`` stays below about 790 cycles.
 
-The steady-state period is 160 jobs of 128 cycles plus 1,025 load cycles, which
-is 21,505 cycles or about 7,610 candidates per second (6,660 at grade -7). The
-store is in fact free 12 cycles before the end of job 159, because the last 12
-samples are zeros. The header register, the load pipeline and the start
-decision add a few cycles. The bench figure ``candidate_cycles`` from
-``test=workload`` therefore lands within a few cycles of 21,505. The specification's limit is
-21,700 cycles (7,540 candidates per second, 6,600 at grade -7).
+The store is free 12 cycles before the end of job 159, because the last 12
+samples are zeros. With the input stream never empty and ``m_res_tready``
+high, one search start follows the other after:
+
+- 20,468 cycles until the store is free
+- 1 cycle to accept the waiting DUMPS header
+- 1,024 dumps
+- 5 cycles from the last dump to the search start
+
+The steady-state period is therefore 21,498 cycles, about 7,610 candidates
+per second (6,660 at grade -7). DUMPS headers are accepted at this period, and
+result packets leave at it on average. Each packet crosses to ``clk_fab``
+through synchronizers, so a single gap between two packets can differ from it
+by a few cycles. The bench figure ``candidate_cycles`` from ``test=workload``
+is the mean gap between the first beats of the result packets after the first,
+so it lands within a few cycles of 21,498 (21,498 on run f8, 21,500 on run
+g7). The specification's limit is 21,700 cycles (7,540 candidates per second,
+6,600 at grade -7).
 
 Back-pressure works through the same rules. A DUMPS header is accepted only
 when the store is free and the length-error slot is empty, and a loaded
