@@ -164,9 +164,10 @@ Findings
        to 0x03 would rewrite the masks for the next candidate. A register
        write at an address from 0x10 up would do the same.
      - high
-     - Dump bits 31:28 repeat bit 27 and every register address lies below
-       0x10, so the remainder always has type 0 or 15 and is dropped as one
-       unknown packet.
+     - Dump bits 31:28 repeat bit 27, every register address lies below
+       0x10 and no word of a packet of unknown type has bits 31:28 of 1 or 2,
+       so the remainder always has a type other than 1 and 2 and is dropped
+       as one unknown packet.
      - ``test=core_reset`` (core reset in a DUMPS packet),
        ``test=malformed``, model cases ``masks`` and ``protocol``. Fault
        ``config_type_decode.patch`` (CONFIG decoded from bit 28 alone) is

@@ -252,7 +252,9 @@ Packets of unknown type
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A packet whose header type is neither 1 nor 2 is accepted and discarded up to
-and including the word with ``s_corr_tlast``. Each such packet increments the
+and including the word with ``s_corr_tlast``. Every word of such a packet must
+have bits 31:28 other than 1 and 2, so that the rest of one cut by a core
+reset is dropped like any other (see Resets). Each such packet increments the
 dropped-packet count, which saturates at 255. The count is taken and cleared
 when a DUMPS header is accepted (see below), so it is reported in the result of
 the next DUMPS packet in stream order, whether that packet is searched or has a
@@ -428,9 +430,11 @@ lost only with the result that carries it.
 
 After a core reset the source may still be in the middle of a packet. The
 words that remain are parsed as a new packet, whose header is the first of
-them. For a source that keeps the rules on dump bits 31:28 and on register
-addresses, that header has type 0 or 15. The packet is then discarded up to
-its ``s_corr_tlast`` and counted as one dropped packet.
+them. For a source that keeps the rules on dump bits 31:28, on register
+addresses and on the words of packets of unknown type, that header has a type
+other than 1 and 2 (0 or 15 in the rest of a DUMPS or CONFIG packet). The
+packet is then discarded up to its ``s_corr_tlast`` and counted as one dropped
+packet.
 
 A source that writes an address of 0x10 or above breaks this rule when a core
 reset cuts a CONFIG packet just before such a write. The write is then read as
@@ -447,8 +451,8 @@ a header:
   counted as above.
 
 The text of release 1.1 said that the rest of a cut packet always has type 0
-or 15. That holds only for a source that never writes an address of 0x10 or
-above, in both revisions.
+or 15. In both revisions that holds only for the rest of a DUMPS packet, or of
+a CONFIG packet from a source that never writes an address of 0x10 or above.
 
 Each reset must be held low for at least three ``clk_fab`` periods (30 ns)
 with both clocks running. The specification (section Resets) derives this
