@@ -342,8 +342,10 @@ Ports, in and out              Clock         External delay, max and min
 =============================  ============  ===================================
 ``s_corr_*``                   ``clk_core``  2.79 and 0 ns, both modes
 ``m_res_*``                    ``clk_fab``   5.0 and 0 ns, both modes
-``scan_*``, ``test_mode``      see below     2.0 and 0 ns in func, 10.0 and 0 ns
-                                             in shift
+``scan_in``, ``scan_out``      chain's       2.0 and 0 ns in func, 10.0 and 0 ns
+                               clock         in shift
+``scan_en``, ``test_mode``     none          held by case analysis (0 in func, 1
+                                             in shift), not timed
 ``rst_core_n``, ``rst_fab_n``  none          at most one ``clk_core`` period
                                              inside (6.109 ns at grade -8 and
                                              6.982 ns at grade -7 in func, 40 ns
@@ -351,9 +353,10 @@ Ports, in and out              Clock         External delay, max and min
 =============================  ============  ===================================
 
 The external delay holds the SoC's clock to output, its wire, and any skew
-between its flops and the block's mean arrival. Each scan port is timed
-against its chain's clock, ``test_mode`` against ``clk_core`` and ``scan_en``
-against both. Timing used 5% derates, early and late, on cells and nets, at
+between its flops and the block's mean arrival. ``scan_in`` and ``scan_out``
+are timed against their chain's clock. ``scan_en`` and ``test_mode`` are static
+in each mode and held by case analysis, so neither sign-off nor the views time
+them. Timing used 5% derates, early and late, on cells and nets, at
 slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). It
 assumed an ``sg13g2_buf_8`` driving each clock pin and an ``sg13g2_buf_4``
 every other input, and a load of 10 fF on every output but ``m_res_*``, which
