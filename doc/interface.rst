@@ -130,11 +130,14 @@ never makes ``m_res_tvalid`` depend on ``m_res_tready``.
 On ``s_corr`` the block registers ``s_corr_tready``. It is low while no word
 is offered between packets. A header is taken a fixed number of cycles after
 it is first offered (two in this design), unless it is a DUMPS header that must
-be held. After the header, ``s_corr_tready`` stays high for every word of the
-packet. On ``m_res``, ``m_res_tlast`` is low whenever ``m_res_tvalid`` is low,
-and ``m_res_tdata`` holds the last beat sent until the next packet or a reset
-of either side. After a reset, while ``m_res_tvalid`` is low, it can show
-beats of a packet that the reset discarded.
+be held. A header offered during a core reset, or before the second
+``clk_core`` edge after its release, counts as first offered at the third edge
+after the release. After the header, ``s_corr_tready`` stays high, also in
+cycles without a word, until the word with ``s_corr_tlast`` is taken. On
+``m_res``, ``m_res_tlast`` is low whenever ``m_res_tvalid`` is low, and
+``m_res_tdata`` holds the last beat sent until the next packet or a reset of
+either side. After a reset, while ``m_res_tvalid`` is low, it can show beats of
+a packet that the reset discarded.
 
 Input packets
 -------------
@@ -272,11 +275,12 @@ with ``s_corr_tready`` low, until both of the following hold:
   or the stored candidate's last dump has been read by the transform;
 - the length-error slot is empty.
 
-The header is then accepted. In that cycle the tag, the current ``EDGE_MASK``
-and ``BIN_MASK`` values, the dropped-packet count and (revision 1.2) the
-configuration-error flag are latched for this candidate, and the count and the
-flag are cleared. A CONFIG packet that follows a DUMPS header in the stream
-cannot overtake it, so it affects only later candidates.
+The header is then accepted, in the cycle after both hold. In that cycle the
+tag, the current ``EDGE_MASK`` and ``BIN_MASK`` values, the dropped-packet
+count and (revision 1.2) the configuration-error flag are latched for this
+candidate, and the count and the flag are cleared. A CONFIG packet that
+follows a DUMPS header in the stream cannot overtake it, so it affects only
+later candidates.
 
 Length errors
 ~~~~~~~~~~~~~
