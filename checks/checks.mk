@@ -76,8 +76,9 @@ check-floorplan:
 	$(CHECK_FLOORPLAN_RUN) FLOW_FOOTPRINT=$(CHECK_FOOTPRINT_DEF) RUN_LOG_NAME_STEM=check_floorplan_final \
 	  LOG_DIR=$(CHECK_WORK)/floorplan REPORTS_DIR=$(CHECK_WORK)/floorplan OBJECTS_DIR=$(CHECK_WORK)/floorplan
 
-# The same check against a copy of the footprint with the die one micron wider, and against one with an
-# output pin turned into an input. It passes only when the check fails on that and on nothing else, each time.
+# The same check against a copy of the footprint with the die one micron wider, against one with an output
+# pin turned into an input, and with a copy of the pending list without the starting utilization's row. It
+# passes only when the check fails on that and on nothing else, each time.
 CHECK_FLOORPLAN_BAD = $(CHECK_WORK)/floorplan_bad
 check-floorplan-bad:
 	@mkdir -p $(CHECK_FLOORPLAN_BAD)
@@ -104,6 +105,16 @@ check-floorplan-bad:
 	  && grep -q '^FAIL 1 signal pins differ from the footprint, first: s_corr_tready output .*, the footprint.s input ' $(CHECK_FLOORPLAN_BAD)/check_floorplan_direction.log \
 	  || { echo "FAIL floorplan_bad: wanted exactly one failure, on the direction of s_corr_tready"; exit 1; }
 	@echo "PASS floorplan_bad: the floorplan check failed on s_corr_tready turned into an input, and on nothing else"
+	grep -v '^check-floorplan:starting_utilization ' $(CHECKS_PROJECT)/signoff/pending > $(CHECK_FLOORPLAN_BAD)/pending_unlisted || true
+	@if $(CHECK_FLOORPLAN_RUN) FLOW_FOOTPRINT=$(CHECK_FOOTPRINT_DEF) FLOW_PENDING=$(CHECK_FLOORPLAN_BAD)/pending_unlisted \
+	  RUN_LOG_NAME_STEM=check_floorplan_unlisted \
+	  LOG_DIR=$(CHECK_FLOORPLAN_BAD) REPORTS_DIR=$(CHECK_FLOORPLAN_BAD) OBJECTS_DIR=$(CHECK_FLOORPLAN_BAD) > /dev/null 2>&1; then \
+	  echo "FAIL floorplan_bad: the check passed the starting utilization with its pending row taken out"; exit 1; fi
+	@grep '^FAIL ' $(CHECK_FLOORPLAN_BAD)/check_floorplan_unlisted.log
+	@test "$$(grep -c '^FAIL ' $(CHECK_FLOORPLAN_BAD)/check_floorplan_unlisted.log)" = 1 \
+	  && grep -q '^FAIL starting utilization ' $(CHECK_FLOORPLAN_BAD)/check_floorplan_unlisted.log \
+	  || { echo "FAIL floorplan_bad: wanted exactly one failure, on the starting utilization"; exit 1; }
+	@echo "PASS floorplan_bad: the floorplan check failed on the starting utilization with its pending row taken out"
 
 # SUPPLY PINS
 # Every VDD and VSS pin shape of the final layout against the footprint DEF. The sign-off frozen check holds

@@ -4,7 +4,8 @@ import sys
 
 import odb
 
-UTILIZATION = 0.57  # ceiling of cells and macros over the core, on the synthesized netlist
+UTILIZATION = 0.53  # cells and macros over the core, on the synthesized netlist
+UTILIZATION_TOLERANCE = 0.01
 REGION_DENSITY = 0.70  # ceiling of cells over the free row area of each placement region
 CHANNEL_UM = 20.0  # between macros, and between a macro and a core edge it is not flush with
 CORRELATION = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -23,11 +24,16 @@ UNITS = {
 
 failures = []
 notes = []
+failed_items = {}
 
 
-def check(condition, message):
+def check(condition, message, item=None):
+    """A failure with an item name can stand as a listed miss (see VERDICT)."""
     if not condition:
-        failures.append(message)
+        if item:
+            failed_items[item] = message
+        else:
+            failures.append(message)
 
 
 def read(path):
@@ -159,9 +165,12 @@ for inst in synthesized.getInsts():
         cell_area += area
 core_area = (core[2] - core[0]) * (core[3] - core[1])
 utilization = (cell_area + macro_area) / core_area
-check(utilization <= UTILIZATION, f"starting utilization {100 * utilization:.1f}%, above the {100 * UTILIZATION:.0f}% ceiling")
+check(abs(utilization - UTILIZATION) < UTILIZATION_TOLERANCE,
+      f"starting utilization {100 * utilization:.1f}%, wanted {100 * UTILIZATION:.0f}% within {100 * UTILIZATION_TOLERANCE:.0f}%",
+      item="starting_utilization")
 print(f"Utilization: {100 * utilization:.1f}% at the start ({cell_area / micron**2:.0f} um2 of cells, "
-      f"{macro_area / micron**2:.0f} um2 of macros over {core_area / micron**2:.0f} um2 of core), ceiling {100 * UTILIZATION:.0f}%")
+      f"{macro_area / micron**2:.0f} um2 of macros over {core_area / micron**2:.0f} um2 of core), "
+      f"wanted {100 * UTILIZATION:.0f}% within {100 * UTILIZATION_TOLERANCE:.0f}%")
 placed_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()
                   if not inst.getMaster().getName().startswith(("sg13g2_fill", "sg13g2_decap")))
 print(f"Utilization: {100 * placed_area / core_area:.1f}% placed, with scan flops and buffers, fill and decap left out")
@@ -448,9 +457,34 @@ else:
     notes.append("scan chains are not stitched yet, so their count and ends are not checked")
 
 # VERDICT
+# A failed item with a row of its own in signoff/pending (check-floorplan:ITEM) is printed as a listed miss
+# and does not fail the check. A row under which nothing fails is a failure. FLOW_PENDING names another
+# copy of the file, so that a miss can be seen to fail once its row is gone.
+pending = environment.get("FLOW_PENDING") or os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
+                                                          "signoff", "pending")
+listed = {}
+if os.path.isfile(pending):
+    with open(pending) as text:
+        for line in text:
+            fields = line.split(None, 1)
+            if fields and fields[0].startswith("check-floorplan:"):
+                listed[fields[0].split(":", 1)[1]] = fields[1].strip() if len(fields) > 1 else ""
+for item, message in failed_items.items():
+    if item not in listed:
+        failures.append(message)
+for item, reason in listed.items():
+    if item not in failed_items:
+        failures.append(f"check-floorplan:{item} is listed in {pending}, but nothing fails under it")
+    elif not reason:
+        failures.append(f"check-floorplan:{item} is listed in {pending} with no reason")
+
 for note in notes:
     print(f"NOTE {note}")
+for item, message in failed_items.items():
+    if item in listed:
+        print(f"MISS {message} (listed as check-floorplan:{item})")
 for failure in failures:
     print(f"FAIL {failure}")
-print(f"Floorplan checks: {len(failures)} failures on {os.path.basename(environment['FLOW_CHECKED'])}")
+misses = sum(1 for item in failed_items if item in listed)
+print(f"Floorplan checks: {len(failures)} failures and {misses} listed misses on {os.path.basename(environment['FLOW_CHECKED'])}")
 sys.exit(1 if failures else 0)
