@@ -389,12 +389,17 @@ patches ``rtl/`` directly. The sign-off configuration is
        channel near its 70% ceiling and no room to widen.
      - medium
      - Release 2.0 is the grade -8 part only and keeps release 1.2's
-       footprint. The floorplan reads its outline from the footprint DEF,
-       reports the starting utilization against it with a ceiling of 57%,
-       and holds every region to 70%.
-     - the floorplan check on the 2.0 netlist (footprint equal, utilization
-       and region densities), seen to fail on a die 1 um wider; global
-       routing without overflow; the congestion map in ``runs/``
+       footprint. The floorplan reads its outline from the footprint DEF, the
+       floorplan check holds the starting utilization to the specification's
+       53% within 1%, and every region is held to 70%. Release 2.0's netlist
+       gives 54.9% in that core (run k1), a miss listed in
+       ``signoff/pending``. The grade -8 changes added 26,200 um\ :sup:`2` of
+       cells to release 1.2's RTL, which gives 53.1% there (run a0).
+     - the floorplan check on the 2.0 netlist (footprint equal, region
+       densities, starting utilization as a listed miss), seen to fail on a
+       die 1 um wider, on an output turned into an input and on the pending
+       list without the miss's row; global routing without overflow; the
+       congestion map in ``runs/``
 
 Cases that held
 ---------------

@@ -697,12 +697,20 @@ the core) on the first synthesized netlist.
 The first synthesis at LANES = 2 (run s1 in runs/) gave 473,410 um\ :sup:`2` of
 cells without ABC buffers, so the outline came to 1428.48 by 1020.60 um.
 
-The floorplan script computes the outline from the synthesized area and the
-macro masters, so these figures move with that run. The die adds a margin for
-the pins, chosen so that the die keeps the 1.4:1 ratio. After scan replacement
-(about 64 um\ :sup:`2` a flop), the clock tree, hold cells and repair, we
-expect the placed cell area to grow by about 1.3 times, to about 63%
-utilization (estimate).
+Up to release 1.2 the floorplan script computed the outline from the
+synthesized area and the macro masters, so these figures moved with that run.
+The die adds a margin for the pins, chosen so that the die keeps the 1.4:1
+ratio. After scan replacement (about 64 um\ :sup:`2` a flop), the clock tree,
+hold cells and repair, we expect the placed cell area to grow by about 1.3
+times, to about 63% utilization (estimate).
+
+Release 2.0 must drop into release 1.2's footprint, so its floorplan reads the
+die, the core (1436.16 x 1024.38 um, 1,471,174 um\ :sup:`2`) and the signal
+pins from the footprint DEF instead of sizing them. Its synthesized netlist has
+508,012 um\ :sup:`2` of cells without ABC buffers, which with the macros gives
+54.9% at the start, against 53% within 1% (run k1). The miss is listed in
+``signoff/pending``. Meeting 54% in this core needs about 12,500
+um\ :sup:`2` less cell area, and 53% about 27,200 um\ :sup:`2` less.
 
 Macros
 ~~~~~~
@@ -1071,15 +1079,15 @@ at:
   registers. If the wire from them still does not fit, each lane's energy is
   registered again beside ``search_best`` and the best-pattern register moves
   from cycle 15 to 16 (Latency to the running maximum).
+* the list insertion in two, first the compares of bins ``k`` and ``k + 16``
+  against each other and against the four entries, then the selection of the
+  new four
 
 The final adds of the combiner's stages are carry-select adders with blocks of
 4 to 7 bits, whose block sums and carries synthesis keeps. Without that, the
 area-oriented mapping turns a long adder into a ripple chain: in the first
 placed trial at 6.109 ns the 37-bit sum of squares took about 37 gate levels
 (5.5 ns).
-* the list insertion in two, first the compares of bins ``k`` and ``k + 16``
-  against each other and against the four entries, then the selection of the
-  new four
 
 Synthesis maps adders for area against the full period at the typical corner,
 so they come out as ripple carry and a stage is about as deep as its longest
@@ -1378,9 +1386,11 @@ the rest.
    * - Target
      - Check
      - When
-   * - outline 1.4:1, starting utilization 53%, pin edges, bus order, macro
-       orientation, channels, routing layers, scan chains
-     - floorplan and scan script on the placed design and the flow settings
+   * - footprint (die, core, signal pins), starting utilization 53% within
+       1%, pin edges, bus order, macro orientation, channels, routing layers,
+       scan chains
+     - floorplan and scan script on the placed design and the flow settings;
+       release 2.0's starting utilization is a listed miss (see Outline)
      - every landing
    * - region density at most 70% (placed estimate)
      - floorplan script

@@ -176,8 +176,10 @@ RTL freeze
 The RTL of release 2.0 is frozen at commit 6166f33. Trial t4, on that RTL,
 has its worst placed data path at +0.103 ns at the slow corner, above zero and
 so within the 5% of the period (0.305 ns) that the specification keeps at
-placement. Its starting utilization is 54.9% against the ceiling of 57%, and
-every region's placed density is at most 62.3% against 70%.
+placement. Its starting utilization is 54.9%, which the floorplan check then
+held to a ceiling of 57% (since 8ede76d to the specification's 53% within 1%;
+see Starting utilization against 53%), and every region's placed density is at
+most 62.3% against 70%.
 
 Clock tree
 ----------
@@ -506,8 +508,9 @@ have equal databases through the tree stage (``1_synth.odb``,
 and, after them, the same routed database and the same databases of the
 first two ECO rounds (``5_route.odb``, ``6_final.odb``, ``eco1`` and ``eco2``;
 only the global route's ``5_1_grt.odb`` differs, which was not looked into).
-h1 is the candidate for sign-off and h2 its clean rebuild; both were still
-running when this record was written.
+h1 was the candidate for sign-off and h2 its clean rebuild. Neither finished
+its sign-off: the machine that held them was replaced, and their builds and
+logs went with it.
 
 Run g7: sign-off, and one SRAM lead over the window
 ---------------------------------------------------
@@ -549,10 +552,91 @@ early branch's nets hold 0.041 and 0.095 pF. The tree stage times clock wires
 with Metal4's values and so understates those long branch nets. A tap
 resize moves the whole window and cannot close a spread that wide: the window
 leaves 200 ps less the margins. h1's first round found bank B's spread at
-268 ps (0.413 to 0.681 ns with the best tap), so h1 is expected to fail the
+268 ps (0.413 to 0.681 ns with the best tap), so h1 would have failed the
 same check. The fix (to come) has to act on the capture flops' own clocks
 after extraction, or time the tree's long branch wires on the layers they
 take.
+
+Starting utilization against 53%
+--------------------------------
+
+Since commit 8ede76d the floorplan check holds the starting utilization to the
+specification's 53% within 1% again, where release 2.0's groundwork had set a
+ceiling of 57%. Run k1 is ``make flow-ci FLOW_CORES=4`` on 8ede76d, on a new
+machine, with the placement built in the same session from an empty build
+folder. Its floorplan check reads::
+
+  Utilization: 54.9% at the start (508012 um2 of cells, 298932 um2 of macros over 1471174 um2 of core), wanted 53% within 1%
+  MISS starting utilization 54.9%, wanted 53% within 1% (listed as check-floorplan:starting_utilization)
+  Floorplan checks: 0 failures and 1 listed misses on 3_3_place_gp.odb
+
+The miss stands in ``signoff/pending``. With a copy of the list that lacks its
+row, the same check fails on that item and on nothing else, and with a row for
+an item that passes (the region density, tried once by hand) it fails on the
+row.
+
+We synthesized release 1.2's RTL with the flag written in (9a84247, trial
+t1's) again on the same machine (run a0), for the growth since. Areas are cells without
+the ``sg13g2_buf`` cells, counted from ``1_synth.odb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Flops
+     - Flop area (um2)
+     - Cell area (um2)
+     - Starting utilization
+   * - a0, 9a84247 (release 1.2's RTL)
+     - 5,019
+     - 245,875
+     - 481,846
+     - 53.1%
+   * - k1, 8ede76d (release 2.0's RTL)
+     - 5,244
+     - 256,897
+     - 508,056
+     - 54.9%
+
+The 225 new flops are the rotators' split values and coefficient registers,
+the transform's column-group rounding registers, and the list's stage
+registers and pair copies. The other 15,200 um2 is logic, which we did not
+split by change. Synthesis settings barely move the total (runs a1 to a7, on 9134331, same RTL):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setting
+     - Cell area (um2)
+     - Starting utilization
+   * - a1
+     - ``-booth``, Yosys's own Brent-Kung carry units
+     - 506,994
+     - 54.8%
+   * - a2
+     - Sklansky carry units
+     - 507,009
+     - 54.8%
+   * - a3
+     - Han-Carlson carry units
+     - 505,555
+     - 54.7%
+   * - a4
+     - ``-booth`` with the flow's Kogge-Stone carry units
+     - 508,056
+     - 54.9%
+   * - a5 to a7
+     - ABC's delay target at 8, 12 and 30 ns instead of 6.109 ns
+     - 508,056
+     - 54.9%
+
+Meeting 54% in this core needs 12,500 um2 less cell area (2.5%) and 53% needs
+27,200 um2 less (5.4%), about all that grade -8 added, and the timing at
+6.109 ns rests on those registers and adds (trials t1 to t5). The largest
+registers left are the transform's delay lines and the result buffer, which
+the architecture sets. The drop-in footprint rules out a larger core. We keep
+the check at 53% and list the miss.
 
 Against release 1.2
 -------------------
@@ -611,9 +695,9 @@ at every corner.
    * - Cell area (sign-off)
      - 679,908 um2
      - 703,031 um2
-   * - Starting utilization
+   * - Starting utilization (53% within 1%)
      - 53.1% (release 1.1's outline)
-     - 54.9% (the same core)
+     - 54.9% (the same core; a listed miss)
    * - Placed density by region (west, channel, east)
      - not measured in this form
      - 68.3 / 68.1 / 65.2%
@@ -643,7 +727,9 @@ Each new or changed own check was run on a good input and on a bad one:
   1 um east, a VSS shape written as a polygon (an unread line), no supply pins
   and no file.
 * ``make check-floorplan-bad`` on trial t4's placement: exactly one failure
-  each on a die 1 um wider and on ``s_corr_tready`` turned into an input.
+  each on a die 1 um wider and on ``s_corr_tready`` turned into an input. On
+  run k1's placement (8ede76d) the same, and a third case, the pending list
+  without the starting utilization's row, failed on that item alone.
 * ``make check-sram-clocks-bad`` on an early trial's tree stage: with
   correlation SRAM 0 hung on a ``clk_fft`` net, the check failed on its clock
   source (lead 0.394 to 0.447 ns). On release 1.2's routed layout the same

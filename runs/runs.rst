@@ -519,7 +519,7 @@ v7, rebuilt byte for byte by v8 (``release_1_2.rst``).
      - release_2_0.rst (after run g6's pictures)
    * - h1, h2
      - 37db372 (canonical netlist; fresh clones beside the lock)
-     - ``make signoff FLOW_CORES=8`` side by side: equal databases from synthesis to the second ECO round; bank B's capture spread 268 ps in round 1; running at this commit
+     - ``make signoff FLOW_CORES=8`` side by side: equal databases from synthesis to the second ECO round; bank B's capture spread 268 ps in round 1; sign-off not finished (the machine was replaced, and the builds went with it)
      -
      -
      -
@@ -527,3 +527,23 @@ v7, rebuilt byte for byte by v8 (``release_1_2.rst``).
      - 0
      -
      - release_2_0.rst
+   * - a0 to a7
+     - 9a84247 (a0, release 1.2's RTL), 9134331 (a1 to a7); synthesis only
+     - ``make floorplan``: a0 481,846 um2 of cells, 53.1%; a1 to a7 with other adder maps and ABC delay targets, 505,555 to 508,056 um2, 54.7 to 54.9%
+     -
+     -
+     -
+     -
+     -
+     - 505,555 to 508,056 um2 (synthesis)
+     - release_2_0.rst (section Starting utilization against 53%)
+   * - k1
+     - 8ede76d (new machine, empty build folder)
+     - ``make flow-ci FLOW_CORES=4``: floorplan check at 53% within 1% gives 54.9%, a listed miss; early sign-off partial, 4 passed
+     -
+     -
+     -
+     -
+     -
+     - 508,012 um2 of cells at synthesis; starting utilization 54.9%
+     - release_2_0.rst (section Starting utilization against 53%)

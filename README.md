@@ -47,8 +47,8 @@ in the list at cycle 17, the latency assertion's bound still 18), the
 transform's rounding sums split in column groups (`FFT_LATENCY` 45), and the
 combiner's stages rebalanced within their cycles. The placed trial on it (t4)
 has its worst data path at +0.103 ns at the slow corner, a starting
-utilization of 54.9% (ceiling 57%) and regions at 61.4, 62.3 and 58.2%
-(ceiling 70%). One RTL change came after it, for a failing own check: commits
+utilization of 54.9% (the specification's 53% within 1% is missed, see the
+open list) and regions at 61.4, 62.3 and 58.2% (ceiling 70%). One RTL change came after it, for a failing own check: commits
 530a8fe and bf525e4 give the list's pair offer eleven registered copies, since
 on run g6 one register drove 201 loads against the limit of 24.
 
@@ -58,10 +58,10 @@ failed only `record` (no `ouse_acq_g8` row before `--record`), open only
 `frozen` (the tool item). Every own check passed but one: the SRAM clock
 check, on spectrum bank B (lead 0.437 to 0.614 ns against 0.4 to 0.6 ns), whose
 64 capture flops arrive over 177 ps once extracted (40 ps at the tree stage).
-Runs h1 and h2, two fresh clones of 37db372 (the canonical netlist), were
-running at this commit; their databases were equal through the second ECO
-round, and bank B's capture spread in h1 is 268 ps, so h1 is expected to fail
-the same check.
+Runs h1 and h2, two fresh clones of 37db372 (the canonical netlist), had
+equal databases through the second ECO round, and bank B's capture spread in
+h1 was 268 ps. Their sign-off did not finish: the machine that held them was
+replaced, and their results went with it.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -74,7 +74,7 @@ the same check.
 | Throughput | at most 21,700 cycles a candidate | 21,500 cycles | g7 (sign-off bench) |
 | Latency, last spectrum read to list | at most 18 cycles, fixed | 17 for both bins, RTL assertion | bench, every run |
 | Footprint | release 1.2's die, rows and pins | die, core, 126 signal pins and the 19 VDD and 21 VSS shapes equal (own checks); the sign-off frozen check is open as a tool item | g7 |
-| Starting utilization | at most 57% against the footprint's core | 54.9% | g7 (own floorplan check) |
+| Starting utilization | 53% within 1%, on the footprint's core | 54.9% (miss, listed in `signoff/pending`) | k1 (own floorplan check) |
 | Region density | at most 70% | 68.1 / 67.8 / 66.1% placed (west, channel, east) | g7 (own floorplan check) |
 | Register fanout | at most 24 | 24 (g6: 201 before the pair copies) | g7 (own check) |
 | SRAM clock lead | 0.4 to 0.6 ns at slow, source per SRAM | five SRAMs inside; bank B 0.437 to 0.614 ns (fail) | g7 (own check) |
@@ -90,7 +90,7 @@ the same check.
 Closed:
 
 - The footprint DEF and its generator (`make footprint`); the floorplan reads die, core and signal pins from it, with the pin placer left out; the banks stand at release 1.2's x so that the grid's supply pins stay the footprint's. On g6's and g7's layouts the die, core, signal pins and supply pins equal the footprint's (own checks).
-- Own checks against the footprint: `make check-floorplan` (die, core, each signal pin's direction, layer and box; starting utilization at most 57%; every region at most 70%), seen to fail on a die 1 um wider and on an output turned into an input; `make check-supply-pins`, seen to fail on a moved strap pin.
+- Own checks against the footprint: `make check-floorplan` (die, core, each signal pin's direction, layer and box; starting utilization 53% within 1%; every region at most 70%), seen to fail on a die 1 um wider, on an output turned into an input and, for the starting utilization, on the pending list without that miss's row; `make check-supply-pins`, seen to fail on a moved strap pin. A failed item of the floorplan check with its own row in `signoff/pending` prints as a listed miss and leaves the check passing; a row under which nothing fails makes it fail.
 - Interface revision 1.2 written in `rtl/`; the metal-only stage, `eco/` and `ouse_acq_eco1` left main. Every planted fault patches `rtl/` directly: the 22 of release 1.2 and `list_latency_stage` for review row R16 (bin k+16 at cycle 19); all 23 caught in g6's sign-off. `word_bin_order` and `list_latency_stage` were planted again on the lines of 530a8fe, the same edits.
 - RTL changes from the placed trials (t1 to t5 in `runs/release_2_0.rst`), the RTL freeze at 6166f33, and the specification's stage-depth table, latency table, SRAM read budget and fanout table re-derived for 6.109 ns; review rows R16 to R19 (`doc/design_review.rst`).
 - Timing at 163.68 MHz: g6 and g7 met setup at every corner with extracted parasitics in sign-off (+0.319 and +0.329 ns at slow) and hold (+0.101 and +0.100 ns at fast), with DRC, LVS and every other sign-off check but the record and the frozen tool item passing. The path that g5 missed (a gate and long-wire buffers left beyond bank B) is handled by the first ECO round (`flow/detours.tcl`).
@@ -103,7 +103,8 @@ Closed:
 Open:
 
 - Release 2.0 is not signed off on `ouse_acq_g8`: no run yet has passed sign-off and every own check on one layout. g7 passed sign-off but for the record (and the frozen tool item) and every own check but the SRAM clock check, on bank B, whose capture flops spread over 177 ps once extracted: the tree stage times the long branch nets of `clk_spec` with Metal4's values and balances them 40 ps apart, and the first ECO round's tap resize moves the whole window but cannot narrow it. The fix is to come: act on the capture flops' clocks after extraction, or time the tree's long branch wires on the layers they take. `--record`, `--release`, the final table against release 1.2 and the clean rebuild's comparison wait for a run that passes.
-- The clean rebuild: the flow since the RTL freeze was not reproducible, since Yosys wrote its anonymous cells in a different order from run to run (g7 and r21 parted at synthesis). Since 37db372 the netlist is put in a canonical order; h1 and h2 were equal from synthesis through the second ECO round (only `5_1_grt.odb` differs, not looked into) and were still running at this commit.
+- The clean rebuild: the flow since the RTL freeze was not reproducible, since Yosys wrote its anonymous cells in a different order from run to run (g7 and r21 parted at synthesis). Since 37db372 the netlist is put in a canonical order; h1 and h2 were equal from synthesis through the second ECO round (only `5_1_grt.odb` differs, not looked into); their sign-off did not finish.
+- Starting utilization: 54.9% against the specification's 53% within 1% (run k1), a miss listed in `signoff/pending` (`check-floorplan:starting_utilization`). Release 2.0's netlist has 508,012 um2 of cells without ABC buffers in release 1.2's fixed core of 1,471,174 um2. Release 1.2's RTL gives 481,846 um2 (53.1%) in the same core (run a0), so the grade -8 pipeline registers and carry-select adds account for the 26,200 um2; adder maps and ABC's delay target moved the area by 0.2 points at most (runs a1 to a7). Meeting 54% needs 12,500 um2 less cell area and 53% needs 27,200 um2 less, about all that grade -8 added, which its timing rests on. The drop-in footprint rules out a larger core.
 - The sign-off frozen check stops on a start that holds no cell, so it cannot compare the footprint DEF; it stays in `signoff/pending` as a tool item (tried again with signoff 1.6d on g4's layout: the same stop), and the own floorplan and supply-pin checks stand in. While it is open, sign-off gives at best SIGNOFF OPEN, not PASS.
 - `flow/detours.tcl` moves no gate: its guard against cells on port nets also counts the supply nets, which have pins, so every gate is kept. In g5e, before the guard, it moved two buffers; g6 and the runs on 80158a7 remove buffers only. To be mended in a later flow change, with a run.
 - Reserves on g7's package: setup at slow +0.088 ns at x1.25 of the nominal capacitance (g6: +0.032 ns), and hold at fast +0.068 ns under the kit's Liberty 0.1.4. The hold reserve at fast is the repair's 0.1 ns margin.
