@@ -109,7 +109,7 @@ Open:
 - `flow/detours.tcl` moves no gate: its guard against cells on port nets also counts the supply nets, which have pins, so every gate is kept. In g5e, before the guard, it moved two buffers; g6 and the runs on 80158a7 remove buffers only. To be mended in a later flow change, with a run.
 - Reserves on g7's package: setup at slow +0.088 ns at x1.25 of the nominal capacitance (g6: +0.032 ns), and hold at fast +0.068 ns under the kit's Liberty 0.1.4. The hold reserve at fast is the repair's 0.1 ns margin.
 - With the banks held at release 1.2's x, the west band is planned at 67.4% of its cells; g6's and g7's final layouts placed it at 68.3% and 68.1% against the 70% ceiling.
-- Mutants pass with no margin on the first set: 26 of 30 in runs ci1 and ci2 (with 17 and 15 of 20 on the second set), where the same RTL and bench gave 27 of 30 and 15 of 20 at bf525e4. The draw is fixed by the RTL's text, but a mutant whose harmlessness proof is still undecided after about a minute counts as a survivor, so the count moves from run to run. The survivors of both runs are four registers never reset (`search_clk_en_q`, `list_energy`, `list_done_q`, `list_valid`), a bit of the combiner's `step_next` inverted, a start copy stuck at 0 in `spec_store`'s read stop, and `error_copy_q` inverted in the tag load of `ingest`; ci2 adds `step[3]` of the combiner inverted and `tag_d` of the transform never reset. None has a new test yet. The rotator's rebalancing rests on random equivalence runs; a SAT proof of the whole rotator did not finish.
+- Mutants pass with no margin on the first set: 26 of 30 in runs ci1 and ci2 (with 17 and 15 of 20 on the second set), where the same RTL and bench gave 27 of 30 and 15 of 20 at bf525e4. The draw is fixed by the RTL's text, but a mutant whose harmlessness proof is still undecided after about a minute counts as a survivor, so the count moves from run to run. The survivors of both runs are four registers never reset (`search_clk_en_q`, `list_energy`, `list_done_q`, `list_valid`), a bit of the combiner's `step_next` inverted, a start copy stuck at 0 in `spec_store`'s read stop, and `error_copy_q` inverted in the tag load of `ingest`; ci2 adds `step[3]` of the combiner inverted and `tag_d` of the transform never reset. Each is worked through in `tb/README.rst` (section Surviving mutants) as leaving every output unchanged under legal inputs, `list_done_q` since this commit; the tool's proofs on them do not finish. The rotator's rebalancing rests on random equivalence runs; a SAT proof of the whole rotator did not finish.
 - `config_error_address_decode` is caught by `test=malformed` alone, and the faults `header_slot_wait` and `tag_held_while_slot_full` plant the same edit (both as in release 1.2).
 - The four-state check takes 6.5 to 8 minutes, and checks the searched result's tuples for known bits only, not against the model.
 - Not done yet: the integration notes' figures for the signed-off layout (its section gives g7's as the latest), the hand-off package and view checks of the signed-off layout (g7's package passed its 30 view checks), and the table against release 1.2 for the release run (`runs/release_2_0.rst` has it for g6).
