@@ -1404,6 +1404,12 @@ the rest.
    * - latency at most 18 cycles, fixed
      - RTL assertion in ``search``
      - every bench run
+   * - function and list latency at ``LANES`` = 3 and 4, the other lane
+       counts that meet the throughput and the latency (section Sizing)
+     - the bench's 12 runs built at 3 and at 4 lanes (``make bench-lanes``),
+       seen to fail on a fault of the two-lane running maximum
+       (``make bench-lanes-bad``)
+     - every landing
    * - idle power at most 15% of the workload
      - power script, ``test=idle`` against ``test=workload``
      - full run

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Usage: tb/run.sh [PLUSARGS ...]   (one quoted entry per run; default: every run below)
-# BUILD_DIR sets the build folder, RTL_FILES replaces the RTL.
+# BUILD_DIR sets the build folder, RTL_FILES replaces the RTL, LANES builds the design at that many combiner lanes.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -51,6 +51,28 @@ fi
 if [ ! -f "${rtl[0]}" ]; then
   echo "no RTL in $rtl_dir" >&2
   exit 1
+fi
+
+# LANE COUNT
+# The bench instantiates the design without parameters, so a copy of the top in the build folder takes
+# LANES as its default. Exactly one line may change.
+if [ -n "${LANES:-}" ]; then
+  [[ "$LANES" =~ ^[1-4]$ ]] || { echo "LANES must be 1 to 4, not $LANES" >&2; exit 1; }
+  mkdir -p "$build/lanes"
+  found=0
+  for i in "${!rtl[@]}"; do
+    if [ "$(basename "${rtl[$i]}")" = ouse_acq.sv ]; then
+      sed "s/^\(  parameter int LANES = \)2\$/\1$LANES/" "${rtl[$i]}" > "$build/lanes/ouse_acq.sv"
+      changed=$(diff "${rtl[$i]}" "$build/lanes/ouse_acq.sv" | grep -c '^>' || true)
+      if [ "$LANES" != 2 ] && [ "$changed" != 1 ]; then
+        echo "LANES: $changed lines of ${rtl[$i]} changed, wanted the one default of LANES" >&2
+        exit 1
+      fi
+      rtl[$i]="$build/lanes/ouse_acq.sv"
+      found=$((found + 1))
+    fi
+  done
+  [ "$found" = 1 ] || { echo "LANES: $found copies of ouse_acq.sv in the RTL, wanted one" >&2; exit 1; }
 fi
 verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= "${defines[@]}" \

@@ -98,6 +98,7 @@ Closed:
 - The SRAM clock taps of review row R17 in the tree stage, and `make check-sram-clocks` (each SRAM's clock source and its lead over its capture flops at slow), seen to fail on a correlation SRAM hung on `clk_fft`.
 - The four-state check sets the configuration-error flag and names its four registers (release 1.2 left this open), seen to fail on a netlist without the flag's reset and on a bench without the bad writes.
 - `make check-reserves` (6.109 and 6.982 ns, capacitance x1.12 to x1.25, the kit's Liberty 0.1.4), seen to fail on a package without its slow SPEF; measured on g6's package.
+- The bench at the other lane counts that meet the throughput and the latency: `make bench-lanes` runs its 12 runs with the design built at `LANES` = 3 and 4, where the search's lower running maximum takes two patterns a cycle, a branch that sign-off's bench at the default 2 lanes never builds. `make bench-lanes-bad` plants the fault that the bench at 2 lanes cannot see (the last pattern of a bin never marked in that branch, `rtl/search_best.sv` line 48): 11 of 12 runs fail at each count, by the latency assertion in `search`, and with assertions left out the bench's watchdog fails them at the ports (`tb/README.rst`, section Other lane counts). Both are in `make ci`.
 - `make ci` on fresh clones with an empty build folder and home: rc 0 at 4db9402 (9 min 46 s), at e3def69 (7 min 13 s) and, through `.ci/run`, at 772c966 (7 min 54 s) at be34961 with the canonical netlist (7 min 49 s; bench 16 of 16, coverage and mutants as above) at 04f150d (run ci1, 13 min 23 s beside a full run; bench 16 of 16, mutants 26 of 30 and 17 of 20, the floorplan check's one listed miss) and at c11bc2b (run ci2, alone on the machine, 12 min 40 s; mutants 26 of 30 and 15 of 20).
 
 Open:
@@ -110,6 +111,7 @@ Open:
 - Reserves on g7's package: setup at slow +0.088 ns at x1.25 of the nominal capacitance (g6: +0.032 ns), and hold at fast +0.068 ns under the kit's Liberty 0.1.4. The hold reserve at fast is the repair's 0.1 ns margin.
 - With the banks held at release 1.2's x, the west band is planned at 67.4% of its cells; g6's and g7's final layouts placed it at 68.3% and 68.1% against the 70% ceiling.
 - Mutants pass with no margin on the first set: 26 of 30 in runs ci1 and ci2 (with 17 and 15 of 20 on the second set), where the same RTL and bench gave 27 of 30 and 15 of 20 at bf525e4. The draw is fixed by the RTL's text, but a mutant whose harmlessness proof is still undecided after about a minute counts as a survivor, so the count moves from run to run. The survivors of both runs are four registers never reset (`search_clk_en_q`, `list_energy`, `list_done_q`, `list_valid`), a bit of the combiner's `step_next` inverted, a start copy stuck at 0 in `spec_store`'s read stop, and `error_copy_q` inverted in the tag load of `ingest`; ci2 adds `step[3]` of the combiner inverted and `tag_d` of the transform never reset. Each is worked through in `tb/README.rst` (section Surviving mutants) as leaving every output unchanged under legal inputs, `list_done_q` since this commit; the tool's proofs on them do not finish. The rotator's rebalancing rests on random equivalence runs; a SAT proof of the whole rotator did not finish.
+- Coverage, mutants and sign-off's gate-level runs see the design at 2 lanes only. At 3 and 4 lanes the 24 runs of `make bench-lanes` are the only test, so a fault in code that only those counts build is caught only as far as those runs reach. One lane misses the latency by the specification and is not run at the top.
 - `config_error_address_decode` is caught by `test=malformed` alone, and the faults `header_slot_wait` and `tag_held_while_slot_full` plant the same edit (both as in release 1.2).
 - The four-state check takes 6.5 to 8 minutes, and checks the searched result's tuples for known bits only, not against the model.
 - Not done yet: the integration notes' figures for the signed-off layout (its section gives g7's as the latest), the hand-off package and view checks of the signed-off layout (g7's package passed its 30 view checks), and the table against release 1.2 for the release run (`runs/release_2_0.rst` has it for g6).
@@ -279,7 +281,7 @@ every result.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-tests, generated cases unchanged, `signoff run signoff/ouse_acq_g8.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks and `signoff run --early` |
+| `make ci` | the test command: model self-tests, generated cases unchanged, `signoff run signoff/ouse_acq_g8.toml --only lock,design,bench,coverage,mutants`, the bench at 3 and 4 lanes and on a fault only they build (`make bench-lanes`, `make bench-lanes-bad`), the flow through global placement with its checks and `signoff run --early` |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make place` | synthesis, floorplan (die, rows and signal pins from `flow/ouse_acq_footprint.def`) and placement, each stage rerun only when its inputs' content changes |
 | `make placed-paths` | the placed database's worst setup paths by unit at the slow corner, with ideal clocks |
@@ -293,4 +295,5 @@ every result.
 | `make check-supply-pins-bad`, `make check-floorplan-bad`, `make check-sram-clocks-bad`, `make check-views-bad`, `make check-reserves-bad` | each own check on a bad input, passing only when the check fails on it |
 | `make pictures` | layout picture and congestion map of the last ECO round |
 | `make footprint FOOTPRINT_SOURCE=...` | writes `flow/ouse_acq_footprint.def` from release 1.2's final database (`rev12/6_final.odb`, built at 7808abd) |
-| `tb/run.sh` | the bench's 12 runs with Verilator, outside sign-off |
+| `tb/run.sh` | the bench's 12 runs with Verilator, outside sign-off; `LANES=3` or `LANES=4` builds the design at that many combiner lanes |
+| `make bench-lanes`, `make bench-lanes-bad` | the bench's 12 runs at 3 and at 4 lanes; the same on `tests/cases/lane_faults/candidate_last_lost.patch`, passing only when some run fails at each count |
