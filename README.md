@@ -99,7 +99,7 @@ Closed:
 - The four-state check sets the configuration-error flag and names its four registers (release 1.2 left this open), seen to fail on a netlist without the flag's reset and on a bench without the bad writes.
 - `make check-reserves` (6.109 and 6.982 ns, capacitance x1.12 to x1.25, the kit's Liberty 0.1.4), seen to fail on a package without its slow SPEF; measured on g6's package.
 - The bench at the other lane counts that meet the throughput and the latency: `make bench-lanes` runs its 12 runs with the design built at `LANES` = 3 and 4, where the search's lower running maximum takes two patterns a cycle, a branch that sign-off's bench at the default 2 lanes never builds. `make bench-lanes-bad` plants the fault that the bench at 2 lanes cannot see (the last pattern of a bin never marked in that branch, `rtl/search_best.sv` line 48): 11 of 12 runs fail at each count, by the latency assertion in `search`, and with assertions left out the bench's watchdog fails them at the ports (`tb/README.rst`, section Other lane counts). Both are in `make ci`.
-- `make ci` on fresh clones with an empty build folder and home: rc 0 at 4db9402 (9 min 46 s), at e3def69 (7 min 13 s) and, through `.ci/run`, at 772c966 (7 min 54 s) at be34961 with the canonical netlist (7 min 49 s; bench 16 of 16, coverage and mutants as above) at 04f150d (run ci1, 13 min 23 s beside a full run; bench 16 of 16, mutants 26 of 30 and 17 of 20, the floorplan check's one listed miss) and at c11bc2b (run ci2, alone on the machine, 12 min 40 s; mutants 26 of 30 and 15 of 20).
+- `make ci` on fresh clones with an empty build folder and home: rc 0 at 4db9402 (9 min 46 s), at e3def69 (7 min 13 s) and, through `.ci/run`, at 772c966 (7 min 54 s) at be34961 with the canonical netlist (7 min 49 s; bench 16 of 16, coverage and mutants as above) at 04f150d (run ci1, 13 min 23 s beside a full run; bench 16 of 16, mutants 26 of 30 and 17 of 20, the floorplan check's one listed miss) at c11bc2b (run ci2, alone on the machine, 12 min 40 s; mutants 26 of 30 and 15 of 20) and at 9a0a96e with the bench at 3 and 4 lanes (run ci3, alone, 14 min 19 s; bench 16 of 16, mutants 27 of 30 and 15 of 20, `bench_lanes` and `bench_lanes_bad` passing).
 
 Open:
 
